@@ -47,19 +47,35 @@ proc report_figure {file label} {
 # stage or the previous round wrote. The session must not extract before it
 # routes, because the extraction drops the router's patches.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+
+# The SPEF replaces the placement estimate on every net, and a net that the
+# repair changes falls back to the estimate instead of a wire load model,
+# which ASAP7 lacks.
+estimate_parasitics -placement
 read_extracted $results/6_eco.spef
 if {[hold_and_electrical_met] && [sta::worst_slack_cmd max] >= 0} {
   puts "eco: round $round, timing met, nothing to repair"
   exit
 }
 
-# A setup miss that the last round could not reduce is left to the RTL.
+# Misses that the last round could not reduce are left as they are.
 set last [expr {$round - 1}]
-if {$last > 0 && [hold_and_electrical_met]} {
-  set label "setup WNS at SS \\(ps\\)"
-  set gain [expr {[report_figure $results/6_eco_$last.rpt $label] - [report_figure $results/6_eco_${last}_start.rpt $label]}]
-  if {$gain < 1.0} {
-    puts "eco: round $round, only setup misses left and the last round gained [format %.1f $gain] ps, nothing to repair"
+if {$last > 0} {
+  set gains {}
+  foreach {label sign} {
+    "setup WNS at SS \\(ps\\)"   1
+    "hold WNS at FF \\(ps\\)"    1
+    "slew violations"             -1
+    "capacitance violations"      -1
+  } {
+    set before [report_figure $results/6_eco_${last}_start.rpt $label]
+    set after [report_figure $results/6_eco_$last.rpt $label]
+    if {$before < 0 || $sign < 0} {
+      lappend gains [expr {$sign * ($after - $before)}]
+    }
+  }
+  if {[tcl::mathfunc::max 0 {*}$gains] < 1} {
+    puts "eco: round $round, the last round reduced no miss, nothing to repair"
     exit
   }
 }
@@ -113,7 +129,29 @@ dict for {name pins} [net_shapes] {
 puts "eco: round $round, $changed nets to route again"
 
 global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-detailed_route {*}$route_args
+
+# A changed neighbour can leave the pin of an unchanged cell without an
+# access point (DRT-1231) while its net keeps its wires. That net loses its
+# wires too, and the routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || $attempt > 3} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin has no access point, [$net getName] is routed again"
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 
 # ----------------------------------------------------------------------------

@@ -66,6 +66,6 @@ ls "$kit"/verilog/*.v > "$kit/verilog.list"
 cp "$platform/openRoad/make_tracks.tcl" "$kit/platform/"
 cp "$platform/setRC.tcl" "$kit/platform/"
 cp "$platform/rcx_patterns.rules" "$kit/platform/"
-cp "$platform/KLayout/asap7.lyt" "$kit/platform/"
+cp "$platform/KLayout/asap7.lyt" "$platform/KLayout/asap7.lyp" "$kit/platform/"
 
 echo "kit: $(ls "$kit"/*/ | grep -c '\.') files in $kit"

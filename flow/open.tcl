@@ -65,11 +65,25 @@ proc check_constrained {} {
 # scan_en free so that the shift paths get hold repair. Setup from scan_en
 # at the functional period binds in neither mode, where the enable is held
 # still, so the flow alone cuts it.
+#
+# In scan shift both clocks run in phase at 10 ns, so a path from ring_clk
+# to core_clk flops needs hold there, which the functional mode, with its
+# asynchronous clocks, never asks for. A copy of each clock for shift,
+# exclusive with the functional ones and timed for hold alone, lets the
+# repair see those paths in the same session.
 proc read_flow_constraints {} {
   set ::clock_tree_built 1
   read_constraints constraints/cxl_txll_func.sdc
   set_false_path -setup -from [get_ports scan_en]
   check_constrained
+
+  create_clock -name core_clk_shift -period 10000 -add [get_ports core_clk]
+  create_clock -name ring_clk_shift -period 10000 -add [get_ports ring_clk]
+  set shift_clocks [get_clocks {core_clk_shift ring_clk_shift}]
+  set_clock_uncertainty -hold 8 $shift_clocks
+  set_propagated_clock $shift_clocks
+  set_clock_groups -logically_exclusive -group [get_clocks {core_clk ring_clk}] -group $shift_clocks
+  set_false_path -setup -to $shift_clocks
 }
 
 # ----------------------------------------------------------------------------
@@ -159,7 +173,9 @@ proc design_areas {} {
 proc slvt_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *_SL [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[string match *_SL [$master getName]]} {
       incr count
     }
   }
