@@ -25,7 +25,7 @@ FLOW_COMMON  := flow/settings.tcl flow/open.tcl
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
-        test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function clean FORCE
+        test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function clean signoff-own FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -229,14 +229,21 @@ $(RESULTS)/4_place.v: $(PLACED_DB) scripts/write_netlist.tcl
 	NETLIST_DB=$(PLACED_DB) NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(RESULTS)/4_place_netlist.log 2>&1 \
 	  || (tail -5 $(RESULTS)/4_place_netlist.log; exit 1)
 
-# Scan shift through every chain of the placed netlist
-scan-shift: $(RESULTS)/4_place.v
-	python3 scripts/scan_shift.py $(RESULTS)/4_place.v $(RESULTS)/scan_chains.tsv $(CHECKS)/scan_shift
+# The netlist that the simulations read: the placed one in CI, the final one
+# (written by the finish stage without physical cells) at sign-off.
+SIM_NETLIST ?= $(RESULTS)/4_place.v
+SIM_NAME    := $(basename $(notdir $(SIM_NETLIST)))
 
-# Four-state reset from all-X, on the RTL and the placed netlist
-four-state: $(RESULTS)/4_place.v
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+
+# Scan shift through every chain of the netlist
+scan-shift: $(SIM_NETLIST)
+	python3 scripts/scan_shift.py $(SIM_NETLIST) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan_shift_$(SIM_NAME)
+
+# Four-state reset from all-X, on the RTL and the netlist
+four-state: $(SIM_NETLIST)
 	scripts/four_state.sh rtl $(CHECKS)/four_state_rtl
-	scripts/four_state.sh $(RESULTS)/4_place.v $(CHECKS)/four_state_place
+	scripts/four_state.sh $(SIM_NETLIST) $(CHECKS)/four_state_$(SIM_NAME)
 
 # SLVT share of the instances
 check-slvt: $(PLACED_DB)
@@ -306,12 +313,24 @@ test-scan: $(RESULTS)/2_floorplan.odb $(PLACED_DB)
 # checks. Each part runs even if an earlier one fails.
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CHECKS := check
+# The project's own checks on the final database and netlist: utilization
+# at the floorplan, pin sides and order, chains and their lengths, SLVT share,
+# no instance or view of the withdrawn SRAM, scan shift through every chain
+# and the four-state reset.
+FINAL_CHECKS := PLACED_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(RESULTS)/6_final.v
+
+signoff-own: $(RESULTS)/6_final.odb
+	status=0; \
+	for target in check-floorplan check-slvt check-kit scan-shift four-state; do \
+	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$target || status=1; \
+	done; \
+	scripts/check_kit.sh $(KIT) $(RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) || status=1; \
-	for target in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 early: $(PLACED_DB)
