@@ -155,6 +155,12 @@ constraints time them together. There are eight chains of equal length within 5%
 stitched by placement. A chain that passes from ring_clk to core_clk flops does so
 through a lockup latch, and no chain ends on the first stage of a synchronizer.
 
+The flow times one mode at a time and reads the functional constraints, in which
+paths between ring_clk and core_clk flops have no check. For hold repair it adds a
+copy of each clock at the shift period, exclusive with the functional clocks and
+timed for hold alone, so that those paths get hold buffers in the same session. The
+sign-off command times each mode on its own.
+
 6. Floorplan
 ============
 

@@ -32,13 +32,6 @@ proc hold_and_electrical_met {} {
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
 }
 
-proc report_figure {file label} {
-  if {![regexp "\n$label +(\\S+)" [read [open $file]] -> value]} {
-    error "no '$label' in $file"
-  }
-  return $value
-}
-
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
@@ -58,27 +51,9 @@ if {[hold_and_electrical_met] && [sta::worst_slack_cmd max] >= 0} {
   exit
 }
 
-# Misses that the last round could not reduce are left as they are.
-set last [expr {$round - 1}]
-if {$last > 0} {
-  set gains {}
-  foreach {label sign} {
-    "setup WNS at SS \\(ps\\)"   1
-    "hold WNS at FF \\(ps\\)"    1
-    "slew violations"             -1
-    "capacitance violations"      -1
-  } {
-    set before [report_figure $results/6_eco_${last}_start.rpt $label]
-    set after [report_figure $results/6_eco_$last.rpt $label]
-    if {$before < 0 || $sign < 0} {
-      lappend gains [expr {$sign * ($after - $before)}]
-    }
-  }
-  if {[tcl::mathfunc::max 0 {*}$gains] < 1} {
-    puts "eco: round $round, the last round reduced no miss, nothing to repair"
-    exit
-  }
-}
+# A round runs while anything is missed; ECO_ROUNDS in the Makefile bounds
+# the rounds. (A rule that stopped once a round reduced no miss ended the run
+# of FP-2 with 71 slew misses, which that round's routing had made.)
 stage_report 6_eco_${round}_start
 
 # ----------------------------------------------------------------------------
@@ -92,7 +67,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+# The whole block is routed again below, which moves the wire load of nets
+# near the slew limit by up to 10%: repair leaves 20% of headroom.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 check_slvt_share
 
@@ -128,30 +105,24 @@ dict for {name pins} [net_shapes] {
 }
 puts "eco: round $round, $changed nets to route again"
 
-global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-
-# A changed neighbour can leave the pin of an unchanged cell without an
-# access point (DRT-1231) while its net keeps its wires. That net loses its
-# wires too, and the routing starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || $attempt > 3} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: $pin has no access point, [$net getName] is routed again"
+# Routing only the changed nets stopped again and again on pins of unchanged
+# cells without an access point (DRT-1231), and a second detailed_route in the
+# same session after such a stop left thousands of shorts. So every net, clock
+# nets too, loses its wires, and the router routes the whole block again along
+# the global routes, as the routing stage does.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
   }
 }
+puts "eco: round $round, all $dropped routed nets are routed again"
+
+global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
+detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
 # ----------------------------------------------------------------------------
