@@ -9,7 +9,7 @@ fakeram_256x128 macros, two banks of four. The specification is in
 [doc/interface.rst](doc/interface.rst) (ports and registers) and
 [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocks, budgets).
 
-![Routed layout of run FP-1: the eight SRAMs in four pairs along the north edge, the logic below them by the south pins](runs/pictures/FP-1_layout.png)
+![Routed layout of run FP-2: the eight SRAMs in four pairs along the north edge, the logic below them by the south pins](runs/pictures/FP-2_layout.png)
 
 ## Targets and results
 
@@ -18,22 +18,22 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | met in func and shift at SS, TT and FF (signoff slack); +2.6 ps at SS in the flow | FP-1 | 19c9026 |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | func FF -1.5 ps on 1 endpoint; shift -176 ps on 43 ring-to-core endpoints (signoff slack) | FP-1 | 19c9026 |
+| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +4.5 ps at SS in the flow; sign-off: see runs/FP-2.rst section 4 | FP-2 | 64860f6 |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +1.4 ps at FF in the flow, shift copies of the clocks included; sign-off: see runs/FP-2.rst section 4 | FP-2 | 64860f6 |
 | Placed setup at SS, trial netlist | WNS no worse than -47 ps | -17.5 ps (-26.0 ps with the final floorplan) | PL-3, PL-4 | 19c9026, fed967c |
 | Throughput, x16 workload | >= 1,000 flits per 1,000 cycles | 1,000 | bench, signoff function run | fed967c |
 | Flit latency, every mode | <= 7 cycles | 6 | bench test=modes | fed967c |
 | Replay latency, every mode | <= 8 cycles | 6 | bench test=modes | fed967c |
 | Starting utilization | 52% | 51.88% at the floorplan | PL-4 | fed967c |
 | Outline | 1.6:1, pin edge long | 238.5 x 149.0 um die | PL-4 | fed967c |
-| SLVT share of instances | <= 32% | 4.7% (cells without fill) | FP-1 | 19c9026 |
+| SLVT share of instances | <= 32% | 4.89% (2,215 of 45,312, check_slvt on 6_final.odb) | FP-2 | 64860f6 |
 | Scan chains | 8, lengths within 5% | 8 of 1,145 and 1,146 flops | PL-4 | fed967c |
 | Clock-pin slew | <= 60 ps at TT | 26.7 ps at TT (signoff clocks) | FP-1 | 19c9026 |
 | Port registers from the mean arrival | within signoff's bound | 18.3 ps (signoff clocks) | FP-1 | 19c9026 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | FP-1 | 19c9026 |
 | Withdrawn fakeram7_256x256 | no instance or view | none (check_kit) | make ci | fed967c |
 | Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.27% (8.9 mV) at 77.6 mW on the workload (estimate: typical-only SRAM view) | FP-1 | 19c9026 |
-| Slew and capacitance | Liberty and SDC limits | 5 slew misses, up to 44 ps over | FP-1 | 19c9026 |
+| Slew and capacitance | Liberty and SDC limits | no miss in the flow after ECO round 2 | FP-2 | 64860f6 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; one survivor of 50 | signoff function run | fed967c |
 
 Figures from the flow's own extraction are estimates until the sign-off command
@@ -44,36 +44,44 @@ through it rests on that view with a 10% derate.
 
 The block is **not signed off**. No whole `signoff run` has passed yet.
 
-Closed: the specification, the reference model and the self-checking testbench
-(twelve runs, 1.8 s of simulation), the two Murphi models, the RTL at full size
-(HELD_SLOTS 6, about 33,700 instances at synthesis), the flow through placement in
-CI with its guards, scan stitching with the project's own scan shift and four-state
-checks, and a first routed database and GDS (run FP-1) with setup and hold met in
-the flow's own timing.
+RTL freeze: the RTL is frozen at commit 19c9026 (the files under rtl/ and
+design.json). No report of runs FP-1 and FP-2 called for an RTL change; later RTL
+changes need a reason from a report, a review or a failing test. Line and branch
+coverage are 100% and run in CI (`make function`).
+
+Latest full pass, FP-2 (runs/FP-2.rst): RTL 19c9026, floorplan of fed967c, flow
+64860f6, in build/backend. Die 238.464 x 149.040 um, core 234.144 x 142.830 um,
+45,312 placed cells without fill, 7,021 um2 of standard cells, 55.1%
+utilization. Flow timing after two ECO rounds: setup +4.5 ps at SS, hold +1.4 ps
+at FF, no slew or capacitance miss, 0 router violations. The project's own checks
+on its final database and netlist (`make signoff-own`) pass: utilization at the
+floorplan 51.88%, outline, macros, pins in order, layers, 8 scan chains of 1,145
+and 1,146 flops, SLVT 4.89%, no fakeram7_256x256 instance or view.
+
+Whole sign-off run on FP-2 (`signoff run signoff/cxl_txll.toml -D
+results=build/backend --record`, both modes, SS, TT and FF), read while it ran:
+slack passes every item in func and shift at SS, TT and FF, so the shift hold
+misses of FP-1 are gone; electrical passes every slew and capacitance item. Both
+checks failed only on their pending rows ('nothing fails under the pending row:
+remove the row'), and both rows were then removed from signoff/pending. Also
+passed: lock, size, structure, design, bench, crossings, coverage, equiv,
+parasitics, placement, corners, grid, macros, mutants, gatesim, lvs, power, rtl,
+ir and routing. Not yet seen when this was written: drc, clocks, sdc,
+constrained, exceptions, goals and record, and so the run's verdict; the next
+whole run, with the empty pending list, is the one that decides.
 
 Open:
 
-- The whole sign-off run on the FP-1 database (all checks, both modes, SS, TT and
-  FF) ends in SIGNOFF OPEN, with its failures on the pending list. Of its checks,
-  26 pass (among them bench, gatesim,
-  coverage, mutants, equiv, rtl, crossings, placement, routing, grid, power, ir,
-  drc, lvs, clocks, sdc, constrained and goals), slack and electrical fail and stand
-  in `signoff/pending`. runs/signoff.csv holds the figures of that run, written
-  by `signoff run --record`.
-- Hold in mode shift misses by up to 176 ps on 43 paths between ring_clk and
-  core_clk flops, because the flow repairs hold in func alone, where the two clocks
-  are asynchronous. Hold in func misses by 1.5 ps on one input path at FF.
-- Five slew misses on u_pack.pk_flit_beat remain after the ECO rounds.
-- The finish report counts SLVT filler cells as SLVT instances (44.2%); the share
-  of cells without fill is 4.7%.
-- The FP-1 database predates the floorplan fix of commit fed967c (52.76% at its
-  floorplan), so a new full pass is needed before sign-off.
-- The project's own scan shift and four-state runs have not been run on the final
-  netlist yet, only on the placed one.
-- DRC ran on 72 of the die's 360 windows, as the sign-off command draws them.
+- Each ECO round routes the whole block again (about 35 minutes), because
+  incremental routing stopped on DRT-1231; the first round's routing raised
+  scan-enable slews past the limit, which a second round repaired. The cause is
+  not known.
+- DRC runs on the windows that the sign-off command draws, not the whole die.
 - One mutant survives the bench (txll_ring.sv line 81, the abort of an idle node),
   which changes no port; it is listed rather than hidden.
-- The RTL is not frozen yet.
+- The SDC sets no clock-path slew limit, so the project has no own per-pin clock
+  slew check; the flow reports the worst clock-pin slew (32.7 ps at the worst
+  corner in FP-2) and the sign-off command's clocks check judges the 60 ps bound.
 
 ## Use
 
