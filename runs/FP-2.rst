@@ -108,9 +108,10 @@ checks failed only on their pending rows ('nothing fails under the pending row:
 remove the row'), and both rows were then removed from signoff/pending. Also
 passed: lock, size, structure, design, bench, crossings, coverage, equiv,
 parasitics, placement, corners, grid, macros, mutants, gatesim, lvs, power, rtl,
-ir and routing. Not yet seen when this was written: drc, clocks, sdc,
-constrained, exceptions, goals and record, and so the run's verdict; the next
-whole run, with the empty pending list, is the one that decides.
+ir, routing, drc, clocks (16 of 16), sdc, constrained, exceptions and goals:
+26 checks. The run ended SIGNOFF FAIL, on the two stale pending rows alone;
+runs/signoff.csv holds its figures. A whole run with the empty pending list was
+not made yet, so the block is not signed off.
 
 5. What to fix first
 ====================
