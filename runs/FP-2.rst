@@ -100,18 +100,79 @@ found in this run; it stays open.
 4. Sign-off run
 ===============
 
-Whole sign-off run on FP-2 (`signoff run signoff/cxl_txll.toml -D
-results=build/backend --record`, both modes, SS, TT and FF), read while it ran:
-slack passes every item in func and shift at SS, TT and FF, so the shift hold
-misses of FP-1 are gone; electrical passes every slew and capacitance item. Both
-checks failed only on their pending rows ('nothing fails under the pending row:
-remove the row'), and both rows were then removed from signoff/pending. Also
-passed: lock, size, structure, design, bench, crossings, coverage, equiv,
-parasitics, placement, corners, grid, macros, mutants, gatesim, lvs, power, rtl,
-ir, routing, drc, clocks (16 of 16), sdc, constrained, exceptions and goals:
-26 checks. The run ended SIGNOFF FAIL, on the two stale pending rows alone;
-runs/signoff.csv holds its figures. A whole run with the empty pending list was
-not made yet, so the block is not signed off.
+First whole sign-off run on FP-2 (`signoff run signoff/cxl_txll.toml -D
+results=build/backend --record`, signoff 1.6d, both modes, SS, TT and FF):
+slack passed every item in func and shift at SS, TT and FF, so the shift hold
+misses of FP-1 are gone, and electrical passed every slew and capacitance item.
+Both checks failed only on their pending rows ('nothing fails under the pending
+row: remove the row'); the rows were removed, and runs/signoff.csv holds that
+run's figures.
+
+Second whole run, with the empty pending list (`signoff run
+signoff/cxl_txll.toml -D results=build/backend`, signoff 1.6d, same database,
+about 12 minutes). The tool's verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 30 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 61 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  crossings    8 of 8 items passed, 69 s
+    PASS  coverage     3 of 3 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  placement    4 of 4 items passed, 144 s
+    PASS  parasitics   3 of 3 items passed, 149 s
+    PASS  electrical   13 of 13 items passed, 149 s
+    PASS  corners      11 of 11 items passed, 150 s
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  grid         7 of 7 items passed, 166 s
+    PASS  macros       7 of 7 items passed, 183 s
+    PASS  mutants      2 of 2 items passed, 210 s
+    PASS  lvs          7 of 7 items passed, 230 s
+    PASS  gatesim      24 of 24 items passed, 244 s
+    PASS  power        4 of 4 items passed, 282 s
+    PASS  rtl          7 of 7 items passed, 295 s
+    PASS  routing      6 of 6 items passed, 429 s
+    PASS  ir           2 of 2 items passed, 468 s
+    PASS  drc          3 of 3 items passed, 526 s
+    PASS  exceptions   3 of 3 items passed, 614 s
+    PASS  clocks       16 of 16 items passed, 614 s
+    PASS  constrained  19 of 19 items passed, 614 s
+    PASS  sdc          21 of 21 items passed, 615 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Worst paths per mode and corner from that run (report.json, slack check):
+
+=============  ==============================  ==============================
+Mode, corner   Setup                           Hold
+=============  ==============================  ==============================
+func SS        +4.5 ps, u_retry.event_acks[5]  +14.5 ps, scan_in[6] to
+               to slot_ready[0]                u_out.sl_flit[457]/SI
+func TT        +151.0 ps, slot_link[0] to      +9.0 ps, u_ctx.gen_link[3]
+               slot_ready[0]                   .slots_q[535] to [0][685]/SI
+func FF        +222.0 ps, slot_link[0] to      +1.4 ps, flit_data[367] to
+               slot_ready[0]                   u_ctx.gen_link[2].slots_q[125]/SI
+shift SS       +4,461.8 ps, rx_event[19] to    +14.5 ps, as func SS
+               slot_ready[0]
+shift TT       +4,605.8 ps, as shift SS        +9.0 ps, as func TT
+shift FF       +4,684.4 ps, as shift SS        +1.4 ps, as func FF
+=============  ==============================  ==============================
+
+Other figures of the same run: clock-pin slew 26.1 ps at TT (at most 60),
+0 of 9,164 pins over; port registers 34.2 ps from the mean arrival of core_clk
+at SS (at most 47.05 ps), 0 of 1,100 over; static IR drop 1.17% on VSS and
+1.12% on VDD (at most 3%); power 77.7 mW on the workload; DRC 0 violations on
+the 72 windows of 360 that the tool drew (43,683 markers in 18 rules that the
+tool does not judge); LVS-style tracing of metal and vias to the cells' pins,
+since the kit has no LVS deck. The mutants check passed with one survivor,
+txll_ring.sv line 81 (holding stuck at 1 in the abort term).
 
 5. What to fix first
 ====================

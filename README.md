@@ -18,8 +18,8 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +4.5 ps at SS in the flow; sign-off: see runs/FP-2.rst section 4 | FP-2 | 64860f6 |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +1.4 ps at FF in the flow, shift copies of the clocks included; sign-off: see runs/FP-2.rst section 4 | FP-2 | 64860f6 |
+| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +4.5 ps at SS (signoff slack, func and shift, SS/TT/FF) | FP-2 | 64860f6 |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +1.4 ps at FF (signoff slack, func and shift, SS/TT/FF) | FP-2 | 64860f6 |
 | Placed setup at SS, trial netlist | WNS no worse than -47 ps | -17.5 ps (-26.0 ps with the final floorplan) | PL-3, PL-4 | 19c9026, fed967c |
 | Throughput, x16 workload | >= 1,000 flits per 1,000 cycles | 1,000 | bench, signoff function run | fed967c |
 | Flit latency, every mode | <= 7 cycles | 6 | bench test=modes | fed967c |
@@ -28,13 +28,13 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 | Outline | 1.6:1, pin edge long | 238.5 x 149.0 um die | PL-4 | fed967c |
 | SLVT share of instances | <= 32% | 4.89% (2,215 of 45,312, check_slvt on 6_final.odb) | FP-2 | 64860f6 |
 | Scan chains | 8, lengths within 5% | 8 of 1,145 and 1,146 flops | PL-4 | fed967c |
-| Clock-pin slew | <= 60 ps at TT | 26.7 ps at TT (signoff clocks) | FP-1 | 19c9026 |
-| Port registers from the mean arrival | within signoff's bound | 18.3 ps (signoff clocks) | FP-1 | 19c9026 |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | FP-1 | 19c9026 |
+| Clock-pin slew | <= 60 ps at TT | 26.1 ps at TT, 0 of 9,164 pins over (signoff clocks) | FP-2 | 64860f6 |
+| Port registers from the mean arrival | within signoff's bound | 34.2 ps at SS against a bound of 47.05 ps, 0 of 1,100 over (signoff clocks) | FP-2 | 64860f6 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 (signoff routing) | FP-2 | 64860f6 |
 | Withdrawn fakeram7_256x256 | no instance or view | none (check_kit) | make ci | fed967c |
-| Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.27% (8.9 mV) at 77.6 mW on the workload (estimate: typical-only SRAM view) | FP-1 | 19c9026 |
-| Slew and capacitance | Liberty and SDC limits | no miss in the flow after ECO round 2 | FP-2 | 64860f6 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; one survivor of 50 | signoff function run | fed967c |
+| Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.17% (8.2 mV, VSS) at 77.7 mW on the workload (estimate: typical-only SRAM view) | FP-2 | 64860f6 |
+| Slew and capacitance | Liberty and SDC limits | no miss (signoff electrical, 13 of 13) | FP-2 | 64860f6 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; one survivor (txll_ring.sv line 81) | FP-2 sign-off run | 64860f6 |
 
 Figures from the flow's own extraction are estimates until the sign-off command
 has timed the same database. The SRAM has only a typical timing view, so every path
@@ -42,7 +42,12 @@ through it rests on that view with a 10% derate.
 
 ## Status
 
-The block is **not signed off**. No whole `signoff run` has passed yet.
+The block is **signed off**: the whole sign-off run on FP-2 (`signoff run
+signoff/cxl_txll.toml -D results=build/backend`, signoff 1.6d, every check, modes
+func and shift, SS, TT and FF, with an empty signoff/pending) ended
+`SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`. Its lines and worst paths per mode and corner are in
+runs/FP-2.rst, section 4; runs/signoff.csv holds the recorded figures.
 
 RTL freeze: the RTL is frozen at commit 19c9026 (the files under rtl/ and
 design.json). No report of runs FP-1 and FP-2 called for an RTL change; later RTL
@@ -52,24 +57,14 @@ coverage are 100% and run in CI (`make function`).
 Latest full pass, FP-2 (runs/FP-2.rst): RTL 19c9026, floorplan of fed967c, flow
 64860f6, in build/backend. Die 238.464 x 149.040 um, core 234.144 x 142.830 um,
 45,312 placed cells without fill, 7,021 um2 of standard cells, 55.1%
-utilization. Flow timing after two ECO rounds: setup +4.5 ps at SS, hold +1.4 ps
-at FF, no slew or capacitance miss, 0 router violations. The project's own checks
-on its final database and netlist (`make signoff-own`) pass: utilization at the
-floorplan 51.88%, outline, macros, pins in order, layers, 8 scan chains of 1,145
-and 1,146 flops, SLVT 4.89%, no fakeram7_256x256 instance or view.
-
-Whole sign-off run on FP-2 (`signoff run signoff/cxl_txll.toml -D
-results=build/backend --record`, both modes, SS, TT and FF), read while it ran:
-slack passes every item in func and shift at SS, TT and FF, so the shift hold
-misses of FP-1 are gone; electrical passes every slew and capacitance item. Both
-checks failed only on their pending rows ('nothing fails under the pending row:
-remove the row'), and both rows were then removed from signoff/pending. Also
-passed: lock, size, structure, design, bench, crossings, coverage, equiv,
-parasitics, placement, corners, grid, macros, mutants, gatesim, lvs, power, rtl,
-ir, routing, drc, clocks (16 of 16), sdc, constrained, exceptions and goals:
-26 checks. The run ended SIGNOFF FAIL, on the two stale pending rows alone;
-runs/signoff.csv holds its figures. A whole run with the empty pending list was
-not made yet, so the block is not signed off.
+utilization. Sign-off timing: setup +4.5 ps at SS, hold +1.4 ps at FF, the same
+as the flow's own figures after two ECO rounds; no slew or capacitance miss;
+0 router violations, 0 DRC violations on the windows that the sign-off command
+drew. The project's own checks on its final database and netlist
+(`make signoff-own`) pass: utilization at the floorplan 51.88%, outline, macros,
+pins in order, layers, 8 scan chains of 1,145 and 1,146 flops with scan shift
+simulated through each, the four-state reset simulation, SLVT 4.89%, no
+fakeram7_256x256 instance or view.
 
 Open:
 
