@@ -25,7 +25,7 @@ FLOW_COMMON  := flow/settings.tcl flow/open.tcl
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
-        test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function clean signoff-own FORCE
+        test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -340,7 +340,18 @@ early: $(PLACED_DB)
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: function place check test early
+# Mutant of txll_ring line 81 that survives the bench (holding stuck at 1 in
+# the abort term): a proof that it changes no output under the specification's
+# clocks and resets, and two runs that must show a difference: the same mutant
+# with free clocks, and a mutant that aborts without a core reset.
+RING_MUTANT  := taskset -c $(FLOW_CPUS) formal/ring_mutant.sh
+
+formal:
+	$(RING_MUTANT) build/formal/abort_holding 81 "holding & core_reset_seen & ~send" "core_reset_seen & ~send" equal
+	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/abort_holding_free 81 "holding & core_reset_seen & ~send" "core_reset_seen & ~send" differ
+	$(RING_MUTANT) build/formal/abort_no_reset 81 "holding & core_reset_seen & ~send" "holding & ~send" differ
+
+ci: function formal place check test early
 
 clean:
 	rm -rf $(RESULTS) $(KIT) $(TESTS)

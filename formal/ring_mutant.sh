@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ring_mutant.sh  Prove whether a mutant of txll_ring changes an output
+# ============================================================================
+# Usage: formal/ring_mutant.sh WORK LINE FROM TO EXPECT
+#   WORK    work folder (emptied first)
+#   LINE    line number of rtl/txll_ring.sv that the mutant changes
+#   FROM    exact text of that line's expression, as it stands
+#   TO      the mutant's text for it
+#   EXPECT  "equal" (the outputs never differ: the proof must pass) or
+#           "differ" (a trace must show a difference)
+# With FREE_CLOCKS=1 in the environment, the miter drops its assumptions on the
+# clocks, resets and inputs (formal/ring_miter.sv).
+# The mutant is written from rtl/txll_ring.sv at run time. The script fails if
+# the line does not hold FROM exactly once, if sby is missing, or if the
+# verdict is anything other than the expected PASS or FAIL (an undecided or
+# crashed proof fails too).
+set -euo pipefail
+work=$1 line=$2 from=$3 to=$4 expect=$5
+root=$(cd "$(dirname "$0")/.." && pwd)
+command -v sby >/dev/null || { echo "ring_mutant: sby not found" >&2; exit 1; }
+rm -rf "$work"; mkdir -p "$work"
+cp "$root/rtl/txll_sync.sv" "$root/rtl/txll_ring.sv" "$root/formal/ring_miter.sv" \
+   "$root/formal/ring_miter.sby" "$work/"
+python3 - "$root/rtl/txll_ring.sv" "$work/mutant.sv" "$line" "$from" "$to" <<'PY'
+import sys
+src, dst, line, old, new = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4], sys.argv[5]
+lines = open(src).read().split('\n')
+text = lines[line - 1]
+if text.count(old) != 1:
+    sys.exit(f"ring_mutant: line {line} holds '{old}' {text.count(old)} times: {text!r}")
+lines[line - 1] = text.replace(old, new)
+out = '\n'.join(lines)
+if out.count('module txll_ring (') != 1:
+    sys.exit("ring_mutant: module header not found")
+open(dst, 'w').write(out.replace('module txll_ring (', 'module txll_ring_mutant (', 1))
+print(f"mutant: line {line}: {lines[line - 1].strip()}")
+PY
+if [ "${FREE_CLOCKS:-0}" = 1 ]; then
+  sed -i 's/^read_verilog -sv -formal /read_verilog -sv -formal -DFREE_CLOCKS /' "$work/ring_miter.sby"
+  grep -q -- '-DFREE_CLOCKS' "$work/ring_miter.sby" || { echo "ring_mutant: define not set" >&2; exit 1; }
+  echo "environment: free clocks, resets and inputs"
+fi
+cd "$work"
+set +e
+timeout 1800 sby -f ring_miter.sby > sby.out 2>&1
+rc=$?
+set -e
+status=$(cat ring_miter/status 2>/dev/null || echo "NONE")
+echo "sby exit $rc, status: $status"
+tail -3 sby.out
+case "$expect:$status" in
+  equal:PASS*)  echo "ring_mutant: PASS (outputs equal in every state reachable from zero)";;
+  differ:FAIL*) echo "ring_mutant: PASS (trace shows a difference, as expected)";;
+  *) echo "ring_mutant: FAIL (expected $expect, got $status)"; exit 1;;
+esac
