@@ -1,23 +1,6 @@
 // ============================================================================
 // ring_miter.sv  Miter of txll_ring against one of its mutants
 // ============================================================================
-// Both copies see the same clocks and inputs from the same initial state; the
-// property is that every output of the two copies is equal in every step.
-//
-// Environment, from the interface specification (sections 2, 8.1 and 8.2), in
-// steps of the solver's global clock:
-// - core_clk toggles every step: one core_clk period (941 ps) is two steps;
-// - ring_clk is asynchronous: each of its half periods lasts HALF_MIN to
-//   HALF_MAX steps (5 to 6: a period of 4.7 to 5.6 ns, around the 5 ns of the
-//   specification), with any phase and drift against core_clk;
-// - core_rst (the synchronized core reset) changes only on a rising core_clk
-//   and stays high for at least CORE_RESET_MIN steps (25 ns);
-// - ring_rst (the synchronized ring reset) changes only on a rising ring_clk
-//   and stays high for at least five rising ring_clk edges;
-// - ring_in_valid and ring_in_data change only on a rising ring_clk, and
-//   access_done, access_error and access_read_data only on a rising core_clk,
-//   with any value.
-// With FREE_CLOCKS defined, none of these assumptions is made.
 
 module ring_miter (
   input  logic        ring_clk,
@@ -61,6 +44,19 @@ module ring_miter (
   );
 
 `ifndef FREE_CLOCKS
+// Environment, from the interface specification (sections 2, 8.1 and 8.2), in
+// steps of the solver's global clock:
+// - core_clk toggles every step: one core_clk period (941 ps) is two steps;
+// - ring_clk is asynchronous: each of its half periods lasts HALF_MIN to
+//   HALF_MAX steps (5 to 6: a period of 4.7 to 5.6 ns, around the 5 ns of the
+//   specification), with any phase and drift against core_clk;
+// - core_rst (the synchronized core reset) changes only on a rising core_clk
+//   and stays high for at least CORE_RESET_MIN steps (25 ns);
+// - ring_rst (the synchronized ring reset) changes only on a rising ring_clk
+//   and stays high for at least five rising ring_clk edges;
+// - ring_in_valid and ring_in_data change only on a rising ring_clk, and
+//   access_done, access_error and access_read_data only on a rising core_clk,
+//   with any value.
   localparam int HALF_MIN       = 5;
   localparam int HALF_MAX       = 6;
   localparam int CORE_RESET_MIN = 54;

@@ -2,19 +2,10 @@
 # ============================================================================
 # ring_mutant.sh  Prove whether a mutant of txll_ring changes an output
 # ============================================================================
-# Usage: formal/ring_mutant.sh WORK LINE FROM TO EXPECT
-#   WORK    work folder (emptied first)
-#   LINE    line number of rtl/txll_ring.sv that the mutant changes
-#   FROM    exact text of that line's expression, as it stands
-#   TO      the mutant's text for it
-#   EXPECT  "equal" (the outputs never differ: the proof must pass) or
-#           "differ" (a trace must show a difference)
-# With FREE_CLOCKS=1 in the environment, the miter drops its assumptions on the
-# clocks, resets and inputs (formal/ring_miter.sv).
-# The mutant is written from rtl/txll_ring.sv at run time. The script fails if
-# the line does not hold FROM exactly once, if sby is missing, or if the
-# verdict is anything other than the expected PASS or FAIL (an undecided or
-# crashed proof fails too).
+# Arguments: work folder, line of rtl/txll_ring.sv, its expression, the
+# mutant's expression, and "equal" or "differ" for the expected outcome.
+# A verdict other than the expected PASS or FAIL, such as an undecided proof,
+# fails the script.
 set -euo pipefail
 work=$1 line=$2 from=$3 to=$4 expect=$5
 root=$(cd "$(dirname "$0")/.." && pwd)
