@@ -81,11 +81,26 @@ when it has a frame position and its bit in LINK_ENABLE is set.
 
 A beat is accepted in cycle t when slot_valid is high and slot_ready[slot_link] is
 high in cycle t. slot_ready is registered. In cycle t at most one bit is high, that
-of the link that owns cycle t's frame position, and only when that link is present
-and enabled, the core is out of reset, flit_ready allows the link-cycle (section
-4.3) and the link can store the whole beat. slot_next_link is registered and names
-the link of the frame position of cycle t + 1, so the transaction layer can
-register its choice of link one cycle ahead.
+of the link that owns cycle t's frame position. It is high exactly when that link
+is present and enabled, the core is out of reset, flit_ready allows the link-cycle
+(section 4.3) and the link has room for a whole beat. slot_next_link is registered
+and names the link of the frame position of cycle t + 1, so the transaction layer
+can register its choice of link one cycle ahead.
+
+Each link stores up to nine slots, three packed and six held (HELD_SLOTS). A link
+has room for a beat in its link-cycle when it holds at most five slots at the start
+of that link-cycle, so that a beat of four slots still fits when a retry request
+in the same cycle strands it (section 5.3). The slots held are those accepted and
+not yet sent in a protocol flit of an earlier link-cycle.
+
+In x16, slot_ready for link-cycle t + 1 is formed in cycle t, before link-cycle t
+has chosen its flit. The four or fewer slots of a protocol flit formed in
+link-cycle t then count as sent only when that flit did not depend on the event of
+cycle t. That is the case when link-cycle t would also form a protocol flit with no
+event taken in cycle t, and the event taken in cycle t for link 0 is neither a
+retry request (received or to send) nor an acknowledgment while a retry request
+received in an earlier, stalled link-cycle is still pending. Otherwise those slots
+count as held for slot_ready of link-cycle t + 1 alone.
 
 slot_ready does not depend on slot_valid. A beat with slot_valid high for a link
 whose slot_ready bit is low is not accepted and must be held or withdrawn by the
