@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=modes",
-      "+test=stress +seed=2",
+      "+test=stress +seed=2 +ready",
       "+test=wrap",
       "+test=errors +saturate +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring +saturate",
@@ -64,8 +64,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=ready"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

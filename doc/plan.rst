@@ -103,6 +103,9 @@ pointers and counts        about 54 bits          216 bits
 total                      about 950 bits         3,800 bits
 =========================  =====================  ============
 
+The table uses the first planned value of HELD_SLOTS. The design uses 6 (section
+9), which adds 2 x 128 bits a link, about 1,000 bits in all.
+
 Each link's context has its own clock gate. The gate is enabled in that link's PK
 cycle, during the synchronized core reset and in the clear cycle of a mode change.
 
