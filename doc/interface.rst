@@ -87,6 +87,15 @@ and enabled, the core is out of reset, flit_ready allows the link-cycle (section
 the link of the frame position of cycle t + 1, so the transaction layer can
 register its choice of link one cycle ahead.
 
+A link holds at most nine accepted slots that have not yet left. It can store a
+whole beat in link-cycle t when it holds at most five slots after its link-cycles
+before t, because a retry request in cycle t can strand the beat. From the third
+rising edge after core_rst_n rises (section 8.1), slot_ready[L] is high in a
+link-cycle t of L exactly when L is present and enabled, flit_ready[L] was high in
+cycle t - 1 and L can store a whole beat. In x16 slot_ready is formed while
+link-cycle t - 1 is still open, so an event for link 0 presented in cycle t - 1 can
+hold slot_ready low in cycle t even though the count allows a beat.
+
 slot_ready does not depend on slot_valid. A beat with slot_valid high for a link
 whose slot_ready bit is low is not accepted and must be held or withdrawn by the
 transaction layer. A beat with slot_mask equal to zero is accepted and carries no
