@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=modes",
       "+test=stress +seed=2",
-      "+test=wrap",
+      "+test=wrap +retry",
       "+test=errors +saturate +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring +saturate",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
@@ -64,8 +64,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=retry"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

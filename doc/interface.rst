@@ -325,10 +325,12 @@ A disabled link accepts no beat. It still sends the slots that it holds, and it
 still applies acknowledgments received and serves retry requests received and
 replays until its region is empty and no replay is pending. It sends no credit and
 acknowledgment flit and no retry request, and it takes no new numbered flit once its
-slots have left. The following events are dropped, counted in DROP_COUNT and flagged
-in STATUS.event_dropped: every event for an absent link, kinds 3 and 4 for a
-disabled link, kinds 1 and 2 for a disabled link whose region is empty with no
-replay pending, and kinds 5 to 7.
+slots have left. A retry request to send that is pending when the link is disabled
+is kept, and it is sent by rule 3 of section 4.3 once the link is enabled again.
+The following events are dropped, counted in DROP_COUNT and flagged in
+STATUS.event_dropped: every event for an absent link, kinds 3 and 4 for a disabled
+link, kinds 1 and 2 for a disabled link whose region is empty with no replay
+pending, and kinds 5 to 7.
 
 6. Ring
 =======
