@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=modes",
       "+test=stress +seed=2 +ready",
-      "+test=wrap",
+      "+test=wrap +retry",
       "+test=errors +saturate +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring +saturate",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
