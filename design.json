@@ -59,7 +59,7 @@
       "+test=wrap",
       "+test=errors +saturate +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring +saturate",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +crossing +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",

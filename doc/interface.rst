@@ -372,10 +372,17 @@ A request taken while the core is in reset, or held when a core reset begins, is
 answered with an error response with data zero, also when its success response was
 ready but not yet sent. The ring side sees the core reset through a synchronizer,
 so a request taken up to three ring_clk cycles after core_rst_n rises can still be
-answered with an error. From the third ring_clk edge after ring_rst_n falls until
-the second edge after it rises, the node takes no beat, ring_out_valid is low, and
-the core side drops any request that it holds (a write already executed stays
-executed).
+answered with an error. An error response means that the access has no lasting
+effect: it was not executed, or the core reset that caused the error cleared the
+register again.
+
+From the third ring_clk edge after ring_rst_n falls until the second edge after it
+rises, the node takes no beat, ring_out_valid is low, and the core side drops any
+request that it holds (a write already executed stays executed). A request taken
+at the first or second edge after the fall is dropped by both sides, so it is never
+executed and gets no response. A request taken before the fall is executed, with
+the core out of reset, and its response is lost unless it has left on ring_out by
+the second edge after the fall.
 
 7. Registers
 ============
