@@ -344,12 +344,16 @@ function:
 # the abort term): a proof that it changes no output under the specification's
 # clocks and resets, and two runs that must show a difference: the same mutant
 # with free clocks, and a mutant that aborts without a core reset.
+# The mutant of line 182 (waiting reset to one) is equal only with access_done
+# driven as txll_csr drives it, and differs with a free access_done.
 RING_MUTANT  := taskset -c $(FLOW_CPUS) formal/ring_mutant.sh
 
 formal:
 	$(RING_MUTANT) build/formal/abort_holding 81 "holding & core_reset_seen & ~send" "core_reset_seen & ~send" equal
 	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/abort_holding_free 81 "holding & core_reset_seen & ~send" "core_reset_seen & ~send" differ
 	$(RING_MUTANT) build/formal/abort_no_reset 81 "holding & core_reset_seen & ~send" "holding & ~send" differ
+	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_reset 182 "1'b0" "1'b1" equal
+	$(RING_MUTANT) build/formal/waiting_reset_free 182 "1'b0" "1'b1" differ
 
 ci: function formal place check test early
 

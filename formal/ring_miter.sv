@@ -120,6 +120,24 @@ module ring_miter (
   end
 `endif
 
+`ifdef CSR_DONE
+// access_done as txll_csr drives it: the access_valid of the previous core_clk
+// cycle, cleared by the core reset. Both copies see the same access_done, so it
+// follows the gold copy, which is exact until the first difference.
+  logic core_clk_d, core_rst_d, access_valid_d;
+
+  always @($global_clock) begin
+    core_clk_d     <= core_clk;
+    core_rst_d     <= core_rst;
+    access_valid_d <= gold_access_valid;
+  end
+
+  always_comb begin
+    if (core_clk && !core_clk_d)
+      assume (access_done == (!core_rst_d && access_valid_d));
+  end
+`endif
+
   always_comb begin
     assert (gold_ring_out_valid == gate_ring_out_valid);
     assert (gold_ring_out_data == gate_ring_out_data);
