@@ -370,11 +370,12 @@ that.
 
 A request taken while the core is in reset, or held when a core reset begins, is
 answered with an error response with data zero, also when its success response was
-ready but not yet sent. The ring side sees the core reset through a synchronizer,
-so a request taken up to three ring_clk cycles after core_rst_n rises can still be
-answered with an error. An error response means that the access has no lasting
-effect: it was not executed, or the core reset that caused the error cleared the
-register again.
+ready but not yet sent. It stays an error response when passing beats keep it from
+leaving until after the core reset has ended. The ring side sees the core reset
+through a synchronizer, so a request taken up to three ring_clk cycles after
+core_rst_n rises can still be answered with an error. An error response means that
+the access has no lasting effect: it was not executed, or the core reset that
+caused the error cleared the register again.
 
 From the third ring_clk edge after ring_rst_n falls until the second edge after it
 rises, the node takes no beat, ring_out_valid is low, and the core side drops any
