@@ -354,6 +354,12 @@ formal:
 	$(RING_MUTANT) build/formal/abort_no_reset 81 "holding & core_reset_seen & ~send" "holding & ~send" differ
 	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_reset 182 "1'b0" "1'b1" equal
 	$(RING_MUTANT) build/formal/waiting_reset_free 182 "1'b0" "1'b1" differ
+	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_stuck 173 "access_done & waiting & request_seen" "access_done & request_seen" equal
+	$(RING_MUTANT) build/formal/waiting_stuck_free 173 "access_done & waiting & request_seen" "access_done & request_seen" differ
+	CSR_DONE=1 CSR_DATA=1 $(RING_MUTANT) build/formal/data_ungated 202 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" equal
+	CSR_DONE=1 $(RING_MUTANT) build/formal/data_ungated_free 202 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" differ
+	$(RING_MUTANT) build/formal/request_after_acknowledge 92 " & ~acknowledge_seen;" ";" equal
+	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/request_after_acknowledge_free 92 " & ~acknowledge_seen;" ";" differ
 
 ci: function formal place check test early
 

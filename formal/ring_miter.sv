@@ -138,6 +138,25 @@ module ring_miter (
   end
 `endif
 
+`ifdef CSR_DATA
+// access_error and access_read_data as txll_csr drives them: loaded at a rising
+// core_clk only when access_valid was high before it, held otherwise.
+  logic core_clk_e, access_valid_e, access_error_e;
+  logic [31:0] access_read_data_e;
+
+  always @($global_clock) begin
+    core_clk_e         <= core_clk;
+    access_valid_e     <= gold_access_valid;
+    access_error_e     <= access_error;
+    access_read_data_e <= access_read_data;
+  end
+
+  always_comb begin
+    if (core_clk && !core_clk_e && !access_valid_e)
+      assume (access_error == access_error_e && access_read_data == access_read_data_e);
+  end
+`endif
+
   always_comb begin
     assert (gold_ring_out_valid == gate_ring_out_valid);
     assert (gold_ring_out_data == gate_ring_out_data);

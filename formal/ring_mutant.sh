@@ -37,6 +37,11 @@ if [ "${CSR_DONE:-0}" = 1 ]; then
   grep -q -- '-DCSR_DONE' "$work/ring_miter.sby" || { echo "ring_mutant: define not set" >&2; exit 1; }
   echo "environment: access_done follows access_valid as the registers drive it"
 fi
+if [ "${CSR_DATA:-0}" = 1 ]; then
+  sed -i 's/^read_verilog -sv -formal /read_verilog -sv -formal -DCSR_DATA /' "$work/ring_miter.sby"
+  grep -q -- '-DCSR_DATA' "$work/ring_miter.sby" || { echo "ring_mutant: define not set" >&2; exit 1; }
+  echo "environment: access_error and access_read_data change only after access_valid"
+fi
 cd "$work"
 set +e
 timeout 1800 sby -f ring_miter.sby > sby.out 2>&1
