@@ -340,16 +340,63 @@ early: $(PLACED_DB)
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-# Mutant of txll_ring line 81 that survives the bench (holding stuck at 1 in
-# the abort term): a proof that it changes no output under the specification's
-# clocks and resets, and two runs that must show a difference: the same mutant
-# with free clocks, and a mutant that aborts without a core reset.
+# Mutants of txll_ring that survive the bench. Each proof ("equal") shows that
+# the mutant changes no output under the specification's clocks and resets,
+# and its partner ("differ") must find a difference once the environment is
+# widened or the change made visible, so the proof is seen to depend on it.
 RING_MUTANT  := taskset -c $(FLOW_CPUS) formal/ring_mutant.sh
+FORMAL_JOBS  ?= 6
+
+# Each proof runs on one core, so make runs them side by side.
+FORMAL_CASES := abort_holding \
+                abort_holding_free \
+                abort_no_reset \
+                waiting_reset \
+                waiting_reset_free \
+                waiting_stuck \
+                waiting_stuck_free \
+                data_ungated \
+                data_ungated_free \
+                request_after_acknowledge \
+                request_after_acknowledge_free
+
+.PHONY: $(addprefix formal-,$(FORMAL_CASES))
 
 formal:
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) $(addprefix formal-,$(FORMAL_CASES))
+
+formal-abort_holding:
 	$(RING_MUTANT) build/formal/abort_holding 81 "holding & core_reset_seen & ~send" "core_reset_seen & ~send" equal
+
+formal-abort_holding_free:
 	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/abort_holding_free 81 "holding & core_reset_seen & ~send" "core_reset_seen & ~send" differ
+
+formal-abort_no_reset:
 	$(RING_MUTANT) build/formal/abort_no_reset 81 "holding & core_reset_seen & ~send" "holding & ~send" differ
+
+formal-waiting_reset:
+	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_reset 182 "1'b0" "1'b1" equal
+
+formal-waiting_reset_free:
+	$(RING_MUTANT) build/formal/waiting_reset_free 182 "1'b0" "1'b1" differ
+
+formal-waiting_stuck:
+	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_stuck 173 "access_done & waiting & request_seen" "access_done & request_seen" equal
+
+formal-waiting_stuck_free:
+	$(RING_MUTANT) build/formal/waiting_stuck_free 173 "access_done & waiting & request_seen" "access_done & request_seen" differ
+
+formal-data_ungated:
+	CSR_DONE=1 CSR_DATA=1 $(RING_MUTANT) build/formal/data_ungated 202 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" equal
+
+formal-data_ungated_free:
+	CSR_DONE=1 $(RING_MUTANT) build/formal/data_ungated_free 202 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" differ
+
+formal-request_after_acknowledge:
+	$(RING_MUTANT) build/formal/request_after_acknowledge 92 " & ~acknowledge_seen;" ";" equal
+
+formal-request_after_acknowledge_free:
+	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/request_after_acknowledge_free 92 " & ~acknowledge_seen;" ";" differ
 
 ci: function formal place check test early
 
