@@ -34,7 +34,7 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 | Withdrawn fakeram7_256x256 | no instance or view | none (check_kit) | make ci | fed967c |
 | Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.17% (8.2 mV, VSS) at 77.7 mW on the workload (estimate: typical-only SRAM view) | FP-2 | 64860f6 |
 | Slew and capacitance | Liberty and SDC limits | no miss (signoff electrical, 13 of 13) | FP-2 | 64860f6 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; one survivor (txll_ring.sv line 81), proved to change no output under the specified clocks (`make formal`) | FP-2 sign-off run | 64860f6 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | default draw 29 of 30 and 20 of 20; draws 2 to 5 at least 28 of 30 and 19 of 20 (runs/MR-1.rst) | MR-1 | 1c6152a |
 
 Figures from the flow's own extraction are estimates until the sign-off command
 has timed the same database. The SRAM has only a typical timing view, so every path
@@ -73,18 +73,15 @@ Open:
   scan-enable slews past the limit, which a second round repaired. The cause is
   not known.
 - DRC runs on the windows that the sign-off command draws, not the whole die.
-- One mutant survives the bench: txll_ring.sv line 81 with holding stuck at 1
-  in the abort term, so that an idle node clears its held data and sets its error
-  bit while it sees a core reset. `make formal` proves (SymbiYosys, abc pdr,
-  about two minutes) that this mutant changes no output of txll_ring from the
-  all-zero state under the specification's clocks and resets (core_clk at
-  941 ps; ring_clk asynchronous, 4.7 to 5.6 ns; resets at least 25 ns long and
-  changing on their own clock). With free clocks the same miter finds a trace
-  that tells the mutant apart (core_clk slower than ring_clk and a core reset
-  shorter than a core_clk period), which is outside the specification. The
-  proof starts from the all-zero state, not from every state, and covers
-  txll_ring alone, so it does not show that no bench could kill the mutant at
-  the top level; no such bench is known.
+- Mutants: draws 2 and 3 of the sign-off command's mutant check failed on the
+  bench of the FP-2 sign-off run (25 and 22 of 30). The bench gained cases and
+  an exact slot_ready check, and every draw from 1 to 5 now passes
+  (runs/MR-1.rst). Five surviving txll_ring mutants are proved by `make formal`
+  to change no output under the specified clocks and resets, from the all-zero
+  state and for txll_ring alone. Two survivors are neither caught nor proved:
+  txll_ring.sv line 173 (the answer raised one or two core cycles early, which
+  shows only with a ring period of 4.705 ns or less) and txll_sched.sv line 183
+  (a grant with six slots held, which the grant rule never reaches).
 - The SDC sets no clock-path slew limit, so the project has no own per-pin clock
   slew check; the flow reports the worst clock-pin slew (32.7 ps at the worst
   corner in FP-2) and the sign-off command's clocks check judges the 60 ps bound.
@@ -102,7 +99,7 @@ of its inputs changes.
 | `make gds` | clock tree, routing, ECO, finish and the GDS |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
-| `make formal` | proofs on the surviving mutant of txll_ring (in CI), each with a run that must fail |
+| `make formal` | proofs that surviving txll_ring mutants change no output (in CI), each with a run that must find a difference |
 | `make model` | the Murphi models of the retry protocol (outside CI; installs Debian's rumur) |
 
 Tools needed: the machine's `signoff` command (the project's sign-off, configured in
