@@ -46,8 +46,9 @@ The block is **signed off**: the whole sign-off run on FP-2 (`signoff run
 signoff/cxl_txll.toml -D results=build/backend`, signoff 1.6d, every check, modes
 func and shift, SS, TT and FF, with an empty signoff/pending) ended
 `SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`. Its lines and worst paths per mode and corner are in
-runs/FP-2.rst, section 4; runs/signoff.csv holds the recorded figures.
+levels, faults`, first with the bench of commit 64860f6 and again with the bench
+of commit 7a78e67 (runs/MR-1.rst). Its lines and worst paths per mode and corner
+are in runs/FP-2.rst, section 4; runs/signoff.csv holds the recorded figures.
 
 RTL freeze: the RTL is frozen at commit 19c9026 (the files under rtl/ and
 design.json). No report of runs FP-1 and FP-2 called for an RTL change; later RTL
