@@ -174,6 +174,19 @@ tool does not judge); LVS-style tracing of metal and vias to the cells' pins,
 since the kit has no LVS deck. The mutants check passed with one survivor,
 txll_ring.sv line 81 (holding stuck at 1 in the abort term).
 
+Rebuild from a clean clone of commit 6f91a5c (`make signoff` with FLOW_CPUS=0-7,
+on an empty build folder, from synthesis to the GDS, the hand-off views, the
+whole sign-off run and the project's own checks, about three hours): the final
+DEF and netlist are identical byte for byte to those of build/backend, and the
+run ended `SIGNOFF PASS cxl_txll: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults` (lock was not applicable in the clone's
+folder, which has no lock to compare), with the same recorded figures. The
+project's own checks passed (floorplan, SLVT 4.89%, scan shift through all 8
+chains, four-state reset, check_kit).
+
+A third whole run on build/backend with the bench of commit 7a78e67 (runs/MR-1.rst)
+ended `SIGNOFF PASS cxl_txll: 29 passed`, gatesim 24 of 24 items.
+
 5. What to fix first
 ====================
 

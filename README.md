@@ -49,6 +49,9 @@ func and shift, SS, TT and FF, with an empty signoff/pending) ended
 levels, faults`, first with the bench of commit 64860f6 and again with the bench
 of commit 7a78e67 (runs/MR-1.rst). Its lines and worst paths per mode and corner
 are in runs/FP-2.rst, section 4; runs/signoff.csv holds the recorded figures.
+A `make signoff` from a clean clone of commit 6f91a5c rebuilt the same final
+DEF and netlist byte for byte and also ended SIGNOFF PASS, with the project's
+own checks passing (runs/FP-2.rst, section 4).
 
 RTL freeze: the RTL is frozen at commit 19c9026 (the files under rtl/ and
 design.json). No report of runs FP-1 and FP-2 called for an RTL change; later RTL
