@@ -1,0 +1,450 @@
+..
+   ============================================================================
+   integration.rst  Datasheet for the port floorplan
+   ============================================================================
+
+==============================
+cxl_txll integration
+==============================
+
+1. Block
+========
+
+cxl_txll is a hard block of the port floorplan, one copy in each x16 port, so a
+switch carries sixteen of them. It is a flat ASAP7 layout with eight
+fakeram_256x128 macros along its north edge, about 45,000 standard cells and two
+clocks, core_clk (941 ps) and ring_clk (5 ns). The ports and registers are
+specified in the document cxl_txll interface and the structure in cxl_txll plan.
+
+The figures below come from run FP-2 (RTL of commit 19c9026, floorplan of commit
+fed967c, flow of commit 64860f6), measured either by the sign-off command on its
+final database or by an OpenSTA session on the same database and parasitics. Each
+table names its run.
+
+2. Outline
+==========
+
+The block is a rectangle with its origin at the south-west die corner. The
+following table gives its outline.
+
+===========================  ==========================================  ======
+Item                         Value                                       Run
+===========================  ==========================================  ======
+die                          238.464 x 149.040 um (35,540.7 um2)         FP-2
+core                         234.144 x 142.830 um, (2.160, 4.050) to     FP-2
+                             (236.304, 146.880)
+margin, core to die edge     2.160 um west, east and north, 4.050 south  FP-2
+site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     FP-2
+macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  FP-2
+                             y = 62.88 um to the north core edge
+utilization                  55.1% placed, 51.88% at the floorplan       FP-2
+===========================  ==========================================  ======
+
+The macros sit flush with the north core edge, and the outer ones flush with the
+west and east core edges, so only the 2.16 um margin separates an SRAM from a
+neighbour on those three sides. The logic fills the lower 59 um of the core by
+the south pins. Plan section 6 derives the core size and the macro placement.
+
+3. Pins
+=======
+
+3.1 Edges
+---------
+
+Signal pins are on the south and north edges only, on M5, each 0.024 um wide and
+0.5 um long from the die edge, centred on M5 tracks. The west and east edges carry
+no pin. The following table gives the two groups.
+
+======  =====  ===========================  =======================  ======
+Edge    Pins   Span (x, um)                 Pitch (um)               Run
+======  =====  ===========================  =======================  ======
+south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   FP-2
+north   119    110.748 to 127.740           0.144                    FP-2
+======  =====  ===========================  =======================  ======
+
+The south pins are spread over the core width at a mean pitch of 0.216 um (four or
+five M5 tracks). The north group is centred on the die (x = 119.232 um) in the gap
+between the second and third SRAM pairs.
+
+3.2 Order
+---------
+
+The order is fixed by the committed pin file (cxl_txll.pins, section 13), which the
+flow reads. Each edge lists its pins from west to east, and within each bus the
+lowest bit is to the west. The following table gives the south edge.
+
+==============  ==========================================================
+Position        Pins
+==============  ==========================================================
+lanes 0 to 31   slot_data[8k] to [8k+7], then flit_data[8k] to [8k+7], for
+                lane k
+control         slot_valid, slot_link, slot_mask, slot_ready, slot_next_link,
+                flit_valid, flit_link, flit_ready, rx_event
+lanes 32 to 63  as lanes 0 to 31
+CRC             flit_data[512] to [527]
+==============  ==========================================================
+
+The north edge holds the ring input at its west end and the ring output at its
+east end, as the following table gives.
+
+==============  ==========================================================
+Position        Pins
+==============  ==========================================================
+west            ring_in_valid, ring_in_data[0] to [47]
+                scan_in[0] to [7]
+centre          scan_en, core_rst_n, core_clk, ring_clk, ring_rst_n
+                scan_out[0] to [7]
+east            ring_out_valid, ring_out_data[0] to [47]
+==============  ==========================================================
+
+4. Layers
+=========
+
+Signals in the block use M2 to M7, and M8 and M9 carry power only. Routed wire
+lies on M2 to M7 (428 mm, most of it on M2 to M4), none on M1, M8 or M9. The
+following table gives the track pitch of each layer in the preferred direction.
+
+=====  ==========  ==========  ===========================================
+Layer  Direction   Pitch (um)  Use in the block
+=====  ==========  ==========  ===========================================
+M1     vertical    0.036       cell pins, rails
+M2     horizontal  0.036       signals, rails
+M3     vertical    0.036       signals
+M4     horizontal  0.048       signals, clock, SRAM supply pins
+M5     vertical    0.048       signals, clock, pins, straps
+M6     horizontal  0.064       signals, clock, straps
+M7     vertical    0.064       signals, clock, straps
+M8     horizontal  0.080       power mesh
+M9     vertical    0.080       power mesh, supply pins
+=====  ==========  ==========  ===========================================
+
+The abstract of run FP-2 obstructs M1 to M9 over x = 2.16 to 236.304 um for the
+full die height, so the port floorplan routes nothing across the block and reaches it only
+at its pins. The west and east strips of 2.16 um are free in the abstract.
+
+Inside the die the block keeps its own margins (section 2), and its macros keep a
+halo of 2.0 um from its standard cells. DRC of the block against an abutting
+neighbour was not run, so the port floorplan should keep at least the usual
+spacing rules of each layer between the die edge and its own shapes.
+
+5. Supply
+=========
+
+5.1 Pins
+--------
+
+VDD and VSS are fed only through the M9 straps of the block grid, which are its
+supply pins. The following table gives them.
+
+=====  ======  =====  ==========  ==========  ===========================  ======
+Rail   Layer   Count  Width (um)  Pitch (um)  Position (um)                Run
+=====  ======  =====  ==========  ==========  ===========================  ======
+VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             FP-2
+VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             FP-2
+=====  ======  =====  ==========  ==========  ===========================  ======
+
+The straps are vertical and run from y = 4.041 to 146.889 um. The grid below them
+is given in plan section 7.
+
+5.2 Static drop
+---------------
+
+The static drop limit is 3% of the supply per rail (21 mV at 0.7 V), shared
+between the block and the levels above it, because their drops add. The block's
+share is its drop from its M9 pins to any cell, measured by the sign-off ir check
+on the workload's activity with ideal supplies on all 22 strap shapes. The
+following table gives it and what remains for the port and chip grid.
+
+=====  ===================  ======================  =======================  ======
+Rail   Block drop           Worst cell              Left for the levels      Run
+                                                    above
+=====  ===================  ======================  =======================  ======
+VSS    1.17%, 8.18 mV       clkbuf_leaf_145 at      1.83%, 12.8 mV           FP-2
+       (estimate)           (158.38, 78.03) um
+VDD    1.12%, 7.85 mV       clkbuf_1_1_0 at         1.88%, 13.2 mV           FP-2
+       (estimate)           (149.58, 72.36) um
+=====  ===================  ======================  =======================  ======
+
+The figures hold only if the port grid feeds every one of the 22 straps. Both
+figures are estimates because the SRAM power rests on its typical-only view and
+3 mW per macro (section 11).
+
+6. Clocks
+=========
+
+6.1 Entry
+---------
+
+core_clk and ring_clk enter at the north pins x = 119.244 um and 119.388 um, at
+the centre of the die edge. Each drives a tree of its own inside the block. The
+core_clk pin drives two BUFx24 root buffers and ring_clk one. The core_clk tree
+is built from BUFx12 buffers on M4 to M7 and contains one clock gate per link (ICG cells with scan_en as test
+enable). The SRAM clock pins hang on the register tree (plan section 5.1). The
+ring_clk tree clocks 100 flops and the lockup latch. The constraints assume that a
+BUFx4_ASAP7_75t_L drives every input, the clocks included. The worst clock-pin
+slew is 26.1 ps at TT (limit 60 ps, run FP-2).
+
+6.2 Insertion delay
+-------------------
+
+The port tree must treat each clock pin of the block as a sink with the block's
+mean insertion delay, so that the block's registers are clocked with the port
+registers of the other blocks. The following table gives the insertion delay from
+the clock pin to the register clock pins in mode func. Mean, minimum and maximum
+are taken midway between the early and late arrival of each pin, and the last two
+columns give the extremes with the block's 5% OCV derate.
+
+=========  ======  =========  =====================  =========  =========  ======
+Clock      Corner  Mean (ps)  Min to max (ps)        Early min  Late max   Run
+=========  ======  =========  =====================  =========  =========  ======
+core_clk   SS      307.4      291.3 to 343.8         270.6      368.2      FP-2
+core_clk   TT      230.1      216.9 to 260.1         202.1      278.2      FP-2
+core_clk   FF      186.7      174.7 to 213.5         163.1      229.4      FP-2
+ring_clk   SS      89.1       87.7 to 92.2           81.2       98.9       FP-2
+ring_clk   TT      65.1       63.9 to 66.7           59.1       71.8       FP-2
+ring_clk   FF      51.6       50.3 to 53.2           46.6       57.2       FP-2
+=========  ======  =========  =====================  =========  =========  ======
+
+core_clk reaches 9,063 register clock pins and ring_clk 101. The eight SRAM clock
+pins lie at 282.2 to 313.2 ps at SS, 214.0 to 240.1 ps at TT and 174.9 to 198.1 ps
+at FF (estimates, section 11). Mode shift uses the same trees, and the sign-off
+clocks check gives the same means in both modes.
+
+7. Port timing
+==============
+
+Port budgets count from the mean clock arrival at the block's registers, the mean
+of section 6.2. In the handed-off constraints this is a reference pin at the
+register nearest that mean. In run FP-2 these were occupancy[13]$_SDFFE_PP0P_/CLK
+for core_clk and ring_out_data[12]$_SDFF_PN0_/CLK for ring_clk. Every data port is
+registered at the block boundary. The following table gives the time left outside
+the block in each mode. Minimum delays are zero.
+
+================  ==================================  =========  ==========  ======
+Interface         Ports                               Clock      func (ps)   shift
+================  ==================================  =========  ==========  ======
+slot input        slot_valid, slot_link, slot_mask,   core_clk   424         5 ns
+                  slot_data, slot_ready,
+                  slot_next_link
+flit output       flit_valid, flit_link, flit_data,   core_clk   376         5 ns
+                  flit_ready
+receive events    rx_event                            core_clk   329         5 ns
+ring              ring_in_valid, ring_in_data,        ring_clk   2,500       5 ns
+                  ring_out_valid, ring_out_data
+scan              scan_en, scan_in, scan_out          core_clk   470.5       5 ns
+resets            core_rst_n, ring_rst_n              own clock  section 8   5 ns
+================  ==================================  =========  ==========  ======
+
+Each input is driven by a BUFx4_ASAP7_75t_L and each port carries 10 fF. The
+clocks have 28 ps of setup and 8 ps of hold uncertainty. The two clocks are
+asynchronous in mode func and run in phase at 10 ns in mode shift.
+
+The budgets hold for the port only while the block's port registers stay close to
+the mean. The following table gives the largest distance of a port register's
+clock arrival from the mean, from the sign-off clocks check.
+
+=======  ======================  =====================  ======
+Corner   core_clk (1,100 regs)   ring_clk (93 regs)     Run
+=======  ======================  =====================  ======
+SS       34.2 ps (max 47.05)     1.6 ps (max 250)       FP-2
+TT       27.9 ps (max 47.05)     1.6 ps (max 250)       FP-2
+FF       26.7 ps (max 47.05)     1.6 ps (max 250)       FP-2
+=======  ======================  =====================  ======
+
+The following table gives the worst slack of the paths from and to each
+interface's ports inside the block, setup at SS and hold at FF, in mode func with
+the budgets above. It comes from an OpenSTA session on the final database and
+parasitics, not from the sign-off command.
+
+================  ==========  ==========  ======
+Ports             Setup, SS   Hold, FF    Run
+================  ==========  ==========  ======
+slot inputs       +18.8 ps    +4.4 ps     FP-2
+slot outputs      +243.4 ps   +59.2 ps    FP-2
+flit_ready        +254.4 ps   +9.7 ps     FP-2
+flit outputs      +261.7 ps   +47.9 ps    FP-2
+rx_event          +76.7 ps    +9.6 ps     FP-2
+ring inputs       +2,008 ps   +9.7 ps     FP-2
+ring outputs      +2,321 ps   +48.0 ps    FP-2
+================  ==========  ==========  ======
+
+The slot inputs have the least margin, so their outside budget of 424 ps can grow
+by no more than 18.8 ps. The whole block meets setup with +4.5 ps at SS and hold with +1.4 ps
+at FF in the sign-off run.
+
+8. Resets
+=========
+
+Both resets are active low and asynchronous, and each enters a two-flop
+synchronizer of its own clock. The constraints bound the wire from the pin to the
+synchronizer to one period of that clock (941 ps and 5 ns) and check no hold on
+it. Each reset must be held low for at least 25 ns, five ring_clk periods (plan
+section 5.2). The following table gives what each reset alone does at the ports
+(interface section 8).
+
+============  ==============================================  ==========================================
+Reset         During the reset                                After release
+============  ==============================================  ==========================================
+core_rst_n    slot_ready and flit_valid low, rx_event         core logic out of reset at the second
+              ignored, ring requests answered with an error,  core_clk edge after the rise, rx_event
+              the ring keeps forwarding beats                 taken and slot_ready possible from the
+                                                              third
+ring_rst_n    from the third ring_clk edge after the fall to  beats taken from the third ring_clk edge
+              the second after the rise, no beat taken,       after the rise
+              ring_out_valid low, a request held on the
+              core side dropped, core ports unaffected
+============  ==============================================  ==========================================
+
+A copy in ring reset forwards no beat, so beats on the ring through that copy are
+lost. The resets may be asserted and released in any order. Interface section 6.3
+gives the effect on ring accesses in flight.
+
+9. Scan
+=======
+
+In mode shift scan_en is high and the tester drives core_clk and ring_clk in
+phase at 10 ns (100 MHz). Chain i runs from scan_in[i] to scan_out[i]. The scan
+flops invert, so a chain of odd length inverts the pattern. The following table
+gives the chains.
+
+=====  =======  ======================  ==================  ========  ======
+Chain  Flops    Clock                   Lockup latch        Inverts   Run
+=====  =======  ======================  ==================  ========  ======
+0      1,146    core_clk                none                no        FP-2
+1      1,146    core_clk                none                no        FP-2
+2      1,146    core_clk                none                no        FP-2
+3      1,145    core_clk                none                yes       FP-2
+4      1,145    100 ring_clk, then      scan_lockup_4       yes       FP-2
+                1,045 core_clk          (DLLx1, ring_clk)
+5      1,145    core_clk                none                yes       FP-2
+6      1,145    core_clk                none                yes       FP-2
+7      1,145    core_clk                none                yes       FP-2
+=====  =======  ======================  ==================  ========  ======
+
+The 9,163 flops are stitched by placement, so the order within a chain changes
+with each layout and is given by the netlist. The lockup latch is open while
+ring_clk is low and passes chain 4 from its ring_clk flops to its core_clk flops.
+scan_en is also the test enable of the clock gates and must stay high for the
+whole shift. Scan shift was simulated through all eight chains on the FP-2
+netlist.
+
+10. flit_ready
+==============
+
+The flit output cannot stall. flit_ready[L] is sampled in the cycle before each
+link-cycle of link L, and the flit of that link-cycle leaves six cycles later, so
+a flit of link L can leave in cycle c only if flit_ready[L] was high in cycle
+c - 7. An ARB/MUX that cannot take a flit of link L in cycle c must hold
+flit_ready[L] low from cycle c - 7 at the latest (interface section 4.4). A low
+flit_ready also blocks the slot beat of that link-cycle.
+
+11. SRAM model
+==============
+
+fakeram_256x128 has a typical view only. The flow and the sign-off command read
+that view at SS, TT and FF, and the constraints derate the SRAM cells by 10%
+(0.90 early, 1.10 late) in place of the 5% of every other cell. The figures that
+rest on that view are estimates:
+
+- timing of paths through the SRAMs,
+- the SRAM clock pin arrivals of section 6.2,
+- power and static drop (sections 5.2 and 12), which take the SRAM power from
+  that view and 3 mW per macro.
+
+No port path of section 7 passes through an SRAM, because every port register
+sits by its pin.
+
+12. Power
+=========
+
+Power is measured by the sign-off power check at TT in mode func, on the
+activity of the bench workload (x16 traffic at 1,000 flits per 1,000 cycles, about
+4.1 us). The activity comes from a simulation without cell delays, so glitch
+power is left out. The following table gives it by group.
+
+=======================  ==========  ======
+Group                    Power (mW)  Run
+=======================  ==========  ======
+SRAM macros (estimate)   47.9        FP-2
+sequential               11.1        FP-2
+combinational            10.9        FP-2
+clock tree               7.7         FP-2
+total (estimate)         77.7        FP-2
+=======================  ==========  ======
+
+Leakage is 1.1 mW of the total. Sixteen copies draw about 1.24 W on this
+workload.
+
+13. Views
+=========
+
+The views are built by ``make handoff`` from the final database of the results
+folder (RESULTS, build/cxl_txll by default) and written to
+build/cxl_txll/handoff/. The text views that the repository keeps are committed in
+handoff/, while the GDS, netlists and SPEF are never committed and come from the
+build. The following table lists the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - .. view-name
+
+       cxl_txll.gds
+     - layout, GDSII
+   * - .. view-name
+
+       cxl_txll.v
+     - netlist without physical cells, for simulation and timing
+   * - .. view-name
+
+       cxl_txll_physical.v
+     - netlist with taps and fill, for LVS and supply connection
+   * - .. view-name
+
+       cxl_txll_rcmax_ss.spef
+     - parasitics for SS
+   * - .. view-name
+
+       cxl_txll_typical_tt.spef
+     - parasitics for TT
+   * - .. view-name
+
+       cxl_txll_rcmin_ff.spef
+     - parasitics for FF
+   * - .. view-name
+
+       cxl_txll_func.sdc
+     - constraints of mode func, with the reference pins of section 7
+   * - .. view-name
+
+       cxl_txll_shift.sdc
+     - constraints of mode shift
+   * - .. view-name
+
+       cxl_txll.lef
+     - abstract with pins, supply straps and obstructions
+   * - .. view-name
+
+       cxl_txll_ss.lib
+     - timing model at SS
+   * - .. view-name
+
+       cxl_txll_tt.lib
+     - timing model at TT
+   * - .. view-name
+
+       cxl_txll_ff.lib
+     - timing model at FF
+   * - .. view-name
+
+       cxl_txll.pins
+     - pin order by edge, west to east
+
+The ASAP7 kit has one set of extraction rules, so in run FP-2 the parasitics of
+all three corners came from the same extraction. The timing models are written
+with the clocks propagated and no source latency, so their arcs from the clock
+pins include the block's insertion delay. In run FP-2 the clock-to-output arc of
+slot_ready[0] at SS is 381 to 612 ps over the model's load range.
