@@ -94,8 +94,8 @@ $(RESULTS)/4_1_global_place.odb: $(STAMPS)/global_place
 
 place: $(RESULTS)/4_place.odb
 
-$(STAMPS)/place: $(RESULTS)/4_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(RESULTS)/4_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+$(STAMPS)/place: $(RESULTS)/4_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(RESULTS)/4_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(RESULTS)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(RESULTS)/4_place.log 2>&1 || (tail -20 $(RESULTS)/4_place.log; exit 1)

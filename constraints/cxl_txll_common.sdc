@@ -6,6 +6,10 @@
 # Drive and load
 # ----------------------------------------------------------------------------
 
+# Each port meets a neighbour's register through up to about 50 um of wire,
+# which with the far pin makes 10 fF. An input's driver outside the block
+# charges that wire as well as the pin, so the inputs carry the same load as
+# the outputs.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 10 [all_inputs]

@@ -164,6 +164,33 @@ copy of each clock at the shift period, exclusive with the functional clocks and
 timed for hold alone, so that those paths get hold buffers in the same session. The
 sign-off command times each mode on its own.
 
+scan_en reaches 9,167 enable pins, those of the 9,163 scan flops and of the four
+clock gates. It is distributed by a buffer tree of its own, built at placement
+right after the chains are stitched, and not by the flow's generic repair. Shift runs
+at 100 MHz, so slew and not delay sizes the tree. The slew of a long net on M2 and
+M3 is set by the resistance of its wire, which grows with the square of its length,
+so each level keeps its nets short. The following table gives the levels.
+
+=======  ============  =====  ===========================================
+Level    Cell          Count  Load
+=======  ============  =====  ===========================================
+root     BUFx16f       1      two trunks, from the north pin
+trunk    BUFx12f       2      the taps of four chain strips, along the
+                              north edge
+tap      BUFx8         8      the chain buffer in the middle of its strip
+chain    BUFx12f       8      the branches of its chain
+branch   BUFx8         72     eight leaves, consecutive along the chain
+leaf     BUFx6f        576    16 consecutive flops of the chain, and a
+                              clock gate on the nearest leaf
+=======  ============  =====  ===========================================
+
+A leaf drives about 17 fF over a box of about 10 um. The tree's target is 160 ps at
+placement, half the library's 320 ps limit, because the routed wire of such nets is
+up to twice what the placement estimate assumes. Its nets and buffers are marked do
+not touch once built, so that no repair or ECO reroutes or resizes them, and every
+stage report gives the tree's worst slew. The run record SE-1 gives the cause of the
+slew misses that the generic tree showed after routing.
+
 6. Floorplan
 ============
 

@@ -302,6 +302,14 @@ proc max_clock_pin_slew {} {
   return $worst
 }
 
+proc max_scan_enable_slew {} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet scan_enable_*]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Parasitics from the routed wires. The extraction drops the router's
 # patches from the database in memory, so a stage writes its database first
 # and routes nothing after it.
@@ -344,6 +352,7 @@ proc stage_report {stage {lines {}}} {
   puts $report [format "%-40s %10d" "slew violations" [sta::max_slew_violation_count]]
   puts $report [format "%-40s %10d" "capacitance violations" [sta::max_capacitance_violation_count]]
   puts $report [format "%-40s %10.1f" "clock pin slew, worst corner (ps)" [max_clock_pin_slew]]
+  puts $report [format "%-40s %10.1f" "scan_en tree slew, worst corner (ps)" [max_scan_enable_slew]]
   foreach clock {core_clk ring_clk} {
     puts $report [format "%-40s %10.1f" "$clock port registers from mean (ps)" [port_register_offset $clock $registers]]
   }

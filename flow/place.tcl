@@ -10,6 +10,7 @@ source $kit/platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -46,6 +47,12 @@ estimate_parasitics -placement
 # read_flow_constraints of the later stages.
 set_false_path -setup -from [get_ports scan_en]
 check_constrained
+
+# The scan_en tree keeps its margin from the start, since no repair may touch it.
+set enable_slew [max_scan_enable_slew]
+if {$enable_slew > $scan_enable_slew_target} {
+  error [format "scan_en tree slew %.1f ps is over its target of %d ps" $enable_slew $scan_enable_slew_target]
+}
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded > $results/4_place_setup.rpt
 
 set areas [design_areas]
@@ -62,6 +69,7 @@ puts $report [format "%-32s %10d" "standard cells" [dict get $areas count]]
 puts $report [format "%-32s %10d %8.1f %%" "SLVT instances" $slvt [expr {100.0 * $slvt / [dict get $areas count]}]]
 puts $report [format "%-32s %10.1f" "standard cell area (um2)" [dict get $areas cells]]
 puts $report [format "%-32s %10.2f %%" "utilization" [expr {100 * $used / [dict get $areas core]}]]
+puts $report [format "%-32s %10.1f" "scan_en tree slew (ps)" $enable_slew]
 puts $report [format "%-32s %10.1f" "setup WNS at SS (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
 puts $report [format "%-32s %10.1f" "setup TNS at SS (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
 close $report

@@ -110,3 +110,17 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 set scan_chains       8
 set scan_stitched     1
 set sync_first_stage  {*.stage1*}
+
+# scan_en tree: a leaf drives 16 enable pins (about 17 fF) and 10 um of wire.
+# The target at placement leaves half the 320 ps limit to routing.
+set scan_enable_leaf_fanout   16
+set scan_enable_branch_fanout 8
+set scan_enable_slew_target   160
+array set scan_enable_masters {
+  root   BUFx16f_ASAP7_75t_L
+  trunk  BUFx12f_ASAP7_75t_L
+  tap    BUFx8_ASAP7_75t_L
+  chain  BUFx12f_ASAP7_75t_L
+  branch BUFx8_ASAP7_75t_L
+  leaf   BUFx6f_ASAP7_75t_L
+}
