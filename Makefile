@@ -345,6 +345,7 @@ function:
 # and its partner ("differ") must find a difference once the environment is
 # widened or the change made visible, so the proof is seen to depend on it.
 RING_MUTANT  := taskset -c $(FLOW_CPUS) formal/ring_mutant.sh
+SCHED_HELD   := taskset -c $(FLOW_CPUS) formal/sched_held.sh
 FORMAL_JOBS  ?= 6
 
 # Each proof runs on one core, so make runs them side by side.
@@ -358,7 +359,11 @@ FORMAL_CASES := abort_holding \
                 data_ungated \
                 data_ungated_free \
                 request_after_acknowledge \
-                request_after_acknowledge_free
+                request_after_acknowledge_free \
+                sched_clear_threshold \
+                sched_clear_acks \
+                sched_overflow_threshold \
+                sched_overflow_acks
 
 .PHONY: $(addprefix formal-,$(FORMAL_CASES))
 
@@ -397,6 +402,22 @@ formal-request_after_acknowledge:
 
 formal-request_after_acknowledge_free:
 	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/request_after_acknowledge_free 92 " & ~acknowledge_seen;" ";" differ
+
+# The txll_sched.sv line 183 mutant (clear of the four-slot beat case stuck at
+# one) needs an x16 grant with more than five slots held. Each run below drops
+# one of two rules that the specification does not state, and must reach that
+# state ("fails"), or an accepted slot past the nine positions, within 16 cycles.
+formal-sched_clear_threshold:
+	$(SCHED_HELD) build/formal/sched_clear_threshold fails ACKS_SENT
+
+formal-sched_clear_acks:
+	$(SCHED_HELD) build/formal/sched_clear_acks fails THRESHOLD_IDLE
+
+formal-sched_overflow_threshold:
+	$(SCHED_HELD) build/formal/sched_overflow_threshold fails SLOT_OVERFLOW ACKS_SENT
+
+formal-sched_overflow_acks:
+	$(SCHED_HELD) build/formal/sched_overflow_acks fails SLOT_OVERFLOW THRESHOLD_IDLE
 
 ci: function formal place check test early
 
