@@ -126,7 +126,10 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(RESULTS)/6_route.log 2>&1 || (tail -20 $(RESULTS)/6_route.log; exit 1)
 
 # Each round of the ECO is a session of its own on the database that the
-# previous one wrote; the rounds end once timing is met.
+# previous one wrote; the rounds end once timing is met. A round routes only
+# the nets it changed, and routes the whole block again in a second session
+# when that route stops (DRT-1231, a pin without an access point) or leaves
+# violations.
 ECO_ROUNDS ?= 3
 
 eco: $(RESULTS)/6_eco.odb
@@ -139,7 +142,12 @@ $(RESULTS)/6_eco.odb: $(STAMPS)/eco
 	cp $(RESULTS)/6_route.spef $(RESULTS)/6_eco.spef
 	cp $(RESULTS)/6_route.rpt $(RESULTS)/6_eco.rpt
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(RESULTS)/6_eco_$$round.log 2>&1 || { tail -20 $(RESULTS)/6_eco_$$round.log; exit 1; }; \
+	  if ! ECO_ROUND=$$round ECO_ROUTE=incremental $(OPENROAD) flow/eco.tcl > $(RESULTS)/6_eco_$$round.log 2>&1; then \
+	    grep -q "eco: incremental route" $(RESULTS)/6_eco_$$round.log || { tail -20 $(RESULTS)/6_eco_$$round.log; exit 1; }; \
+	    grep -m1 "eco: incremental route" $(RESULTS)/6_eco_$$round.log; \
+	    mv $(RESULTS)/6_eco_$$round.log $(RESULTS)/6_eco_$${round}_incremental.log; \
+	    ECO_ROUND=$$round ECO_ROUTE=whole $(OPENROAD) flow/eco.tcl > $(RESULTS)/6_eco_$$round.log 2>&1 || { tail -20 $(RESULTS)/6_eco_$$round.log; exit 1; }; \
+	  fi; \
 	  if grep -q "nothing to repair" $(RESULTS)/6_eco_$$round.log; then break; fi; \
 	  cp $(RESULTS)/6_eco_$$round.rpt $(RESULTS)/6_eco.rpt; \
 	done

@@ -28,7 +28,7 @@ proc net_shapes {} {
 }
 
 proc hold_and_electrical_met {} {
-  expr {[sta::worst_slack_cmd min] >= 0
+  expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::eco_hold_floor
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
 }
 
@@ -40,13 +40,15 @@ proc hold_and_electrical_met {} {
 # stage or the previous round wrote. The session must not extract before it
 # routes, because the extraction drops the router's patches.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+set started [clock seconds]
 
 # The SPEF replaces the placement estimate on every net, and a net that the
 # repair changes falls back to the estimate instead of a wire load model,
 # which ASAP7 lacks.
 estimate_parasitics -placement
 read_extracted $results/6_eco.spef
-if {[hold_and_electrical_met] && [sta::worst_slack_cmd max] >= 0} {
+if {[hold_and_electrical_met] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $eco_setup_floor} {
   puts "eco: round $round, timing met, nothing to repair"
   exit
 }
@@ -67,10 +69,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# The whole block is routed again below, which moves the wire load of nets
-# near the slew limit by up to 10%: repair leaves 20% of headroom.
+# A whole-block route moves the wire load of nets near the slew limit by up
+# to 10%, and a changed net is timed on the placement estimate until it is
+# routed: repair leaves 20% of headroom.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -verbose
 check_slvt_share
 
 # Only new and resized cells may move; the others are locked meanwhile.
@@ -103,27 +106,36 @@ dict for {name pins} [net_shapes] {
   }
   incr changed
 }
-puts "eco: round $round, $changed nets to route again"
+puts "eco: round $round, $changed changed nets to route again"
 
-# Routing only the changed nets stopped again and again on pins of unchanged
-# cells without an access point (DRT-1231), and a second detailed_route in the
-# same session after such a stop left thousands of shorts. So every net, clock
-# nets too, loses its wires, and the router routes the whole block again along
-# the global routes, as the routing stage does.
-set dropped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr dropped
+# In the whole mode every net, clock nets too, loses its wires, and the
+# router routes the block again along the global routes. The Makefile falls
+# back to it when the incremental route stops, since a second detailed_route
+# in the same session after such a stop leaves thousands of shorts.
+if {$route_mode eq "whole"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
   }
+  puts "eco: round $round, all $changed routed nets are routed again"
 }
-puts "eco: round $round, all $dropped routed nets are routed again"
 
 global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-detailed_route {*}$route_args
+if {$route_mode eq "whole"} {
+  detailed_route {*}$route_args
+} elseif {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: incremental route stopped: $message"
+  exit 3
+}
 set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 && $route_mode ne "whole"} {
+  puts "eco: incremental route left $violations violations"
+  exit 3
+}
 
 # ----------------------------------------------------------------------------
 # Result
@@ -138,4 +150,5 @@ write_db $results/6_eco.odb
 
 write_extracted $results/6_eco.spef
 read_extracted $results/6_eco.spef
-stage_report 6_eco_$round [list "router violations" $violations]
+stage_report 6_eco_$round [list "router violations" $violations "route mode" $route_mode \
+  "nets routed again" $changed "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]

@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $results/6_1_grt_congestio
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
-# Timing repair leaves a few slew misses on the scan enable tree.
+# Timing repair can leave a few slew misses behind.
 repair_design
 check_slvt_share
 global_route -start_incremental

@@ -97,6 +97,12 @@ set route_congestion_iterations 50
 set antenna_rounds    3
 set rcx_rules         $kit/platform/rcx_patterns.rules
 
+# ECO rounds run until setup and hold keep these floors on the routed block,
+# and repair setup to a margin above them.
+set eco_setup_floor   5
+set eco_hold_floor    2
+set eco_setup_margin  10
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
