@@ -25,7 +25,8 @@ FLOW_COMMON  := flow/settings.tcl flow/open.tcl
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
-        test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE
+        test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
+        check-model test-handoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -167,25 +168,68 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py flow/image.py
 	$(RUN) $(PYTHON_EXE) flow/image.py --gds $@ --layers $(KIT)/platform/asap7.lyp \
 	  --out $(RESULTS)/$(DESIGN).png >> $(RESULTS)/6_final_gds.log 2>&1 || (tail -20 $(RESULTS)/6_final_gds.log; exit 1)
 
-HANDOFF     := $(RESULTS)/handoff
-HANDOFF_LIB := $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN)_$(corner).lib)
+# Views for integration, from the final database. The views of one mode,
+# corner or kind each come from a session of their own; see the
+# integration notes for what each holds.
+HANDOFF      := $(RESULTS)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+CORNERS      := ss tt ff
+HANDOFF_SPEF := $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_SDC  := $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+HANDOFF_LIB  := $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+ARRIVALS     := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).tsv))
 
-handoff: $(HANDOFF_LIB) $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds
-
-$(HANDOFF)/$(DESIGN).model.sdc: $(RESULTS)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
-	cp $(RESULTS)/6_final.sdc $(HANDOFF)/$(DESIGN).sdc
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $@
-
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).model.sdc flow/handoff.tcl
-	CORNER=$* $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/$(DESIGN)_$*.log 2>&1 || (tail -20 $(HANDOFF)/$(DESIGN)_$*.log; exit 1)
-
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_ss.lib
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDC) $(HANDOFF_LIB)
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Abstract, pin order, netlist with physical cells and parasitics
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_physical.v $(HANDOFF_SPEF) &: \
+  $(RESULTS)/6_final.odb flow/handoff.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF_WORK)
+	$(OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 || (tail -20 $(HANDOFF_WORK)/handoff.log; exit 1)
+	scripts/check_pin_order.sh $(HANDOFF)/$(DESIGN).pins
+
+# Clock arrival at the port registers, per mode and corner, and the port
+# slews of mode func
+$(HANDOFF_WORK)/arrival_%.tsv: $(HANDOFF)/$(DESIGN)_ss.spef flow/handoff_arrival.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/handoff_arrival.tcl > $(HANDOFF_WORK)/arrival_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/arrival_$*.log; exit 1)
+
+$(HANDOFF_WORK)/slews_func_%.sdc: $(HANDOFF_WORK)/arrival_func_%.tsv
+	test -s $@
+
+# Each view is read by OpenSTA alone and must leave no endpoint unconstrained.
+$(HANDOFF_SDC) &: $(ARRIVALS) flow/handoff_sdc.tcl $(CONSTRAINTS) $(HANDOFF)/$(DESIGN).v scripts/check_sdc_view.tcl
+	tclsh flow/handoff_sdc.tcl
+	for mode in func shift; do \
+	  MODE=$$mode CORNER=ss $(RUN) sta -exit scripts/check_sdc_view.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1; \
+	  grep "check_sdc_view:" $(HANDOFF_WORK)/sdc_$$mode.log || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	  if grep -q "check_sdc_view: FAIL\|^Error" $(HANDOFF_WORK)/sdc_$$mode.log; then rm -f $(HANDOFF_SDC); exit 1; fi; \
+	done
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_WORK)/slews_func_%.sdc flow/handoff_model.tcl
+	CORNER=$* $(OPENROAD) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
+
+# The timing model against the block at the slow and the fast corner
+MODEL_PORTS = SIDE=$(1) CORNER=$(2) LIBERTY=$(3) $(RUN) sta -exit scripts/model_ports.tcl > $(HANDOFF_WORK)/model_ports_$(1)_$(2).log 2>&1 \
+  || (tail -20 $(HANDOFF_WORK)/model_ports_$(1)_$(2).log; exit 1)
+
+check-model: $(HANDOFF_LIB) $(HANDOFF)/$(DESIGN).v
+	status=0; \
+	for corner in ss ff; do \
+	  $(call MODEL_PORTS,block,$$corner) || status=1; \
+	  $(call MODEL_PORTS,model,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib) || status=1; \
+	  python3 scripts/check_model.py $$corner $(HANDOFF_WORK)/model_ports_block_$$corner.tsv \
+	    $(HANDOFF_WORK)/model_ports_model_$$corner.tsv || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI
@@ -303,6 +347,20 @@ test-scan: $(RESULTS)/2_floorplan.odb $(PLACED_DB)
 	! cmp -s rtl/txll_out.sv $(TESTS)/no_reset/rtl/txll_out.sv
 	$(call expect_failure,four_state_no_reset,RTL_ROOT=$(TESTS)/no_reset scripts/four_state.sh rtl $(TESTS)/four_state_no_reset,control outputs unknown)
 
+# A swapped pin in the hand-off pin order, and one slower arc in the model
+test-handoff: $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_ss.lib
+	@mkdir -p $(TESTS)
+	test -s $(HANDOFF_WORK)/model_ports_block_ss.tsv || $(call MODEL_PORTS,block,ss)
+	cp $(HANDOFF)/$(DESIGN).pins $(TESTS)/swapped.pins
+	sed -i -f tests/cases/pin_order_swapped.sed $(TESTS)/swapped.pins
+	$(call expect_failure,pin_order_swapped,scripts/check_pin_order.sh $(TESTS)/swapped.pins,check_pin_order: FAIL)
+	cp $(HANDOFF)/$(DESIGN)_ss.lib $(TESTS)/slow_arc.lib
+	sed -i -f tests/cases/model_slow_arc.sed $(TESTS)/slow_arc.lib
+	! cmp -s $(HANDOFF)/$(DESIGN)_ss.lib $(TESTS)/slow_arc.lib
+	$(call MODEL_PORTS,slow_arc,ss,$(TESTS)/slow_arc.lib)
+	$(call expect_failure,model_slow_arc,python3 scripts/check_model.py ss $(HANDOFF_WORK)/model_ports_block_ss.tsv \
+	  $(HANDOFF_WORK)/model_ports_slow_arc_ss.tsv,check_model: FAIL)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -315,13 +373,13 @@ test-scan: $(RESULTS)/2_floorplan.odb $(PLACED_DB)
 
 # The project's own checks on the final database and netlist: utilization
 # at the floorplan, pin sides and order, chains and their lengths, SLVT share,
-# no instance or view of the withdrawn SRAM, scan shift through every chain
-# and the four-state reset.
+# no instance or view of the withdrawn SRAM, scan shift through every chain,
+# the four-state reset and the timing model against the block.
 FINAL_CHECKS := PLACED_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(RESULTS)/6_final.v
 
 signoff-own: $(RESULTS)/6_final.odb
 	status=0; \
-	for target in check-floorplan check-slvt check-kit scan-shift four-state; do \
+	for target in check-floorplan check-slvt check-kit scan-shift four-state check-model; do \
 	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$target || status=1; \
 	done; \
 	scripts/check_kit.sh $(KIT) $(RESULTS)/6_final.v || status=1; \

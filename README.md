@@ -101,7 +101,8 @@ of its inputs changes.
 | `make ci` | the test command: sign-off function checks (bench, coverage, mutants), `make formal`, flow through placement, own checks, bad-input tests, `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching |
 | `make gds` | clock tree, routing, ECO, finish and the GDS |
-| `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make handoff` | views for integration in `$(RESULTS)/handoff`: GDS, netlists without and with physical cells, SPEF per corner, standalone SDC per mode, LEF abstract, pin order (checked against `flow/cxl_txll.pins`) and a Liberty model of mode func per corner |
+| `make check-model` | the Liberty models against the block at SS and FF, by interface (part of `make signoff`); `make test-handoff` shows it and the pin-order check failing on bad inputs |
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
 | `make formal` | proofs that surviving txll_ring mutants change no output (in CI), each with a run that must find a difference |
 | `make model` | the Murphi models of the retry protocol (outside CI; installs Debian's rumur) |
