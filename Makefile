@@ -387,14 +387,15 @@ FINAL_CHECKS := PLACED_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(RESULTS)/6_final.
 
 signoff-own: $(RESULTS)/6_final.odb
 	status=0; \
-	for target in check-floorplan check-slvt check-kit scan-shift four-state check-model; do \
+	for target in check-floorplan check-slvt check-kit scan-shift four-state check-model test-handoff; do \
 	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$target || status=1; \
 	done; \
 	scripts/check_kit.sh $(KIT) $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-signoff: gds handoff
+signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
