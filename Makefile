@@ -26,7 +26,7 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
-        check-model test-handoff
+        check-model test-handoff scan-enable
 .DELETE_ON_ERROR:
 
 all: place
@@ -238,6 +238,22 @@ check-model: $(HANDOFF_LIB) $(HANDOFF)/$(DESIGN).v
 	    $(HANDOFF_WORK)/model_ports_model_$$corner.tsv || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# scan_en tree: per-net figures of the routed and final block, and a picture
+# ----------------------------------------------------------------------------
+
+SCAN_ENABLE := $(RESULTS)/scan_enable
+
+scan-enable: $(RESULTS)/6_final.odb
+	@mkdir -p $(SCAN_ENABLE)
+	for stage in 6_route 6_final; do \
+	  SCAN_DB=$(RESULTS)/$$stage.odb SCAN_SPEF=$(RESULTS)/$$stage.spef SCAN_ESTIMATE=placement SCAN_OUT=$(SCAN_ENABLE)/$$stage CORNER=ss \
+	    $(OPENROAD) scripts/scan_enable_tree.tcl > $(SCAN_ENABLE)/$$stage.log 2>&1 || { tail -20 $(SCAN_ENABLE)/$$stage.log; exit 1; }; \
+	done
+	python3 -c "import matplotlib" 2>/dev/null || python3 -m pip install -q matplotlib
+	python3 scripts/scan_enable_picture.py --panel "routing stage" $(SCAN_ENABLE)/6_route.spef $(SCAN_ENABLE)/6_route.layout \
+	  --panel "final" $(SCAN_ENABLE)/6_final.spef $(SCAN_ENABLE)/6_final.layout --out $(SCAN_ENABLE)/scan_en.png
 
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI
