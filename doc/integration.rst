@@ -325,7 +325,9 @@ The 9,163 flops are stitched by placement, so the order within a chain changes
 with each layout and is given by the netlist. The lockup latch is open while
 ring_clk is low and passes chain 4 from its ring_clk flops to its core_clk flops.
 scan_en is also the test enable of the clock gates and must stay high for the
-whole shift. Scan shift was simulated through all eight chains on the FP-2
+whole shift. It enters on the north edge and reaches its 9,167 enable pins through
+a buffer tree of six levels that follows the chains (Plan, section 5.3), so that
+its slew stays far below the library's limit at 100 MHz. Scan shift was simulated through all eight chains on the FP-2
 netlist.
 
 10. flit_ready
@@ -379,72 +381,63 @@ workload.
 =========
 
 The views are built by ``make handoff`` from the final database of the results
-folder (RESULTS, build/cxl_txll by default) and written to
-build/cxl_txll/handoff/. The text views that the repository keeps are committed in
-handoff/, while the GDS, netlists and SPEF are never committed and come from the
-build. The following table lists the views.
+folder (RESULTS, build/cxl_txll by default) and written to its handoff/ folder.
+The text views are also committed in handoff/ for each release, and the sign-off
+run compares them with the ones just built. The GDS, netlists and SPEF are never
+committed and come from the build. The following table lists the views.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
+========================  ===========  ==================================================
+File                      Committed    Content
+========================  ===========  ==================================================
+cxl_txll.gds              no           layout with fill, as signed off
+cxl_txll.v                no           netlist without fill, tap and other physical-only
+                                       cells, for simulation and timing
+cxl_txll_physical.v       no           netlist with every instance and the supply
+                                       connections, for physical verification
+cxl_txll_ss.spef          no           parasitics for SS (maximum RC)
+cxl_txll_tt.spef          no           parasitics for TT
+cxl_txll_ff.spef          no           parasitics for FF (minimum RC)
+cxl_txll_func.sdc         yes          constraints of mode func
+cxl_txll_shift.sdc        yes          constraints of mode shift
+cxl_txll.lef              yes          abstract: pins, supply straps, obstructions
+cxl_txll_ss.lib           yes          timing model of mode func at SS
+cxl_txll_tt.lib           yes          timing model of mode func at TT
+cxl_txll_ff.lib           yes          timing model of mode func at FF
+cxl_txll.pins             yes          pin order by edge, with layer and position
+========================  ===========  ==================================================
 
-   * - File
-     - Content
-   * - .. view-name
+The ASAP7 kit has one set of extraction rules, so the three SPEF files come from
+one extraction, and each corner is timed on it with its own Liberty. The SDC views
+stand alone. The port budgets hold numbers in place of the mean clock arrival that
+the project's constraints find, one set for each corner, so a ``set corner`` of
+ss, tt or ff must precede reading them. Each exception keeps its reason as a
+comment. OpenSTA reads each view with the netlist, the SPEF and the kit's Liberty
+and finds every endpoint constrained. The kit's clock-gate Liberty gives the
+rising CLK to GCLK arc only when the enable or the test enable is high, and OpenSTA
+then stops the clock with scan_en held at 1. Mode shift is therefore timed with
+that condition removed from a copy of the Liberty, as the sign-off run does.
 
-       cxl_txll.gds
-     - layout, GDSII
-   * - .. view-name
+The LEF abstract gives the outline, the site, every signal pin on M5 at the die
+edge as placed, and VDD and VSS as pins made of their M8 and M9 straps. It
+obstructs M1 to M7 over the whole block, except for a clearance of one spacing
+around each pin on M5, so that no route can cross the block. The kit has no
+antenna rules, so the abstract has no antenna data.
 
-       cxl_txll.v
-     - netlist without physical cells, for simulation and timing
-   * - .. view-name
+The timing models are written with the clocks propagated and no source latency,
+so their arcs from the clock pins include the block's insertion delay, which the
+clock pins also carry as min_clock_tree_path and max_clock_tree_path. The input
+constraints are taken at the slews that a BUFx4 driver gives the ports, and the
+clock-to-output arcs are tables over the output load. The area is the die area.
+The models carry no derate, so the chip's 5% on-chip variation is applied by the
+integrator, and they have no power data and no mode shift. A check of the
+project's own (``make check-model``, run by ``make signoff``) compares, for each
+interface, the worst input setup and hold and the worst clock-to-output of the
+model with OpenSTA on the final netlist and SPEF at SS and FF, under the same port
+conditions, and fails on a difference of more than 3 ps or 2%. The clock ports are
+driven at the slew that their driver gives them in the block on both sides, since
+the model holds the clock port's net as one lumped load.
 
-       cxl_txll_physical.v
-     - netlist with taps and fill, for LVS and supply connection
-   * - .. view-name
-
-       cxl_txll_rcmax_ss.spef
-     - parasitics for SS
-   * - .. view-name
-
-       cxl_txll_typical_tt.spef
-     - parasitics for TT
-   * - .. view-name
-
-       cxl_txll_rcmin_ff.spef
-     - parasitics for FF
-   * - .. view-name
-
-       cxl_txll_func.sdc
-     - constraints of mode func, with the reference pins of section 7
-   * - .. view-name
-
-       cxl_txll_shift.sdc
-     - constraints of mode shift
-   * - .. view-name
-
-       cxl_txll.lef
-     - abstract with pins, supply straps and obstructions
-   * - .. view-name
-
-       cxl_txll_ss.lib
-     - timing model at SS
-   * - .. view-name
-
-       cxl_txll_tt.lib
-     - timing model at TT
-   * - .. view-name
-
-       cxl_txll_ff.lib
-     - timing model at FF
-   * - .. view-name
-
-       cxl_txll.pins
-     - pin order by edge, west to east
-
-The ASAP7 kit has one set of extraction rules, so in run FP-2 the parasitics of
-all three corners came from the same extraction. The timing models are written
-with the clocks propagated and no source latency, so their arcs from the clock
-pins include the block's insertion delay. In run FP-2 the clock-to-output arc of
-slot_ready[0] at SS is 381 to 612 ps over the model's load range.
+In mode shift both clocks run in phase at 10 ns, and every scan port has half a
+period from the core_clk arrival at the port registers. scan_en is held constant
+in each mode. It must settle before shift clocking starts and stay still through
+the shift and the capture, because its tree has no timing check at speed.
