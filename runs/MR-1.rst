@@ -121,3 +121,29 @@ for a four-slot beat (draw 2)          a grant, which the grant rule never allow
 
 Not checked: the proofs cover txll_ring alone and start from the all-zero state;
 REPLAY_COUNT bits 11 to 15 are never read as 1 (that takes 2,048 replays a link).
+
+Later finding
+=============
+
+The statement above that the grant rule never allows six held slots is wrong.
+A bounded search with SymbiYosys on txll_sched inside the core pipeline (ctx,
+pack, retry, out and csr, every input free after reset; formal/sched_core.sv)
+reaches the case of line 183 by two routes that the Interface specification
+does not exclude. A THRESHOLD write that lowers a threshold while credits or
+acknowledgments are pending turns a link-cycle that slot_ready had counted on
+for a full flit into a credit flit (trace at step 5). Three acknowledgments
+that sum past 2,048 in link-cycles stalled by flit_ready wrap the retry
+controller's headroom, so the region reads as full (trace at step 11). On both
+routes an accepted slot also goes past the nine positions (traces at step 6).
+``make formal`` keeps the four traces (formal-sched_clear_threshold,
+formal-sched_clear_acks, formal-sched_overflow_threshold and
+formal-sched_overflow_acks), each of which must be found. With both routes
+ruled out no trace exists to depth 16; the unbounded proof (abc pdr) did not
+end in 7 minutes and is not in ``make formal``. What the ports show in these
+cases has not been established by a bench run yet, and the RTL is unchanged.
+
+REPLAY_COUNT bit 15 read as 1 takes 32,768 replays on a link, about 131,000
+core cycles for the four links at one retry request per link-cycle, or about
+2.6 s of simulation, more than the 2 s that a bench run may take. The
+specification fixes ring_clk at 5 ns and the sign-off bench check applies
+exactly that period, so line 173 can't be reached by a case.
