@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=modes",
       "+test=stress +seed=2 +ready",
-      "+test=wrap +retry",
+      "+test=wrap +retry +held",
       "+test=errors +saturate +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring +saturate",
       "+test=resets +crossing +verilator+rand+reset+2 +verilator+seed+7",
