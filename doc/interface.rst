@@ -274,9 +274,11 @@ counts and the pending acknowledgment and credit counts add up and saturate at
 1023. A later retry request received replaces an earlier one not yet served, and
 likewise a later retry request to send.
 
-In its link-cycle a link first applies the acknowledgments received, then the
-retry request received. An acknowledgment of more flits than are outstanding is
-discarded as a whole, sets STATUS.ack_discarded and counts in DISCARD_COUNT. A
+In its link-cycle a link first applies the acknowledgments received, then the retry
+request received. The acknowledgments accumulated for the link-cycle are applied as
+one total. A total of more flits than are outstanding is discarded as a whole,
+however many events it gathers (several of them can wait over link-cycles that
+flit_ready stalled), sets STATUS.ack_discarded and counts once in DISCARD_COUNT. A
 retry request whose sequence number S lies outside the window from the
 acknowledgment pointer A to the write pointer W, that is (S - A) mod 1024 greater
 than (W - A) mod 1024, is discarded, sets STATUS.retry_discarded and counts in
@@ -451,6 +453,11 @@ acknowledgment count reaches THRESHOLD[9:0] or the pending credit count reaches
 THRESHOLD[25:16] (section 4.3). A count reaches its threshold when it is not zero
 and at least equal to the threshold, so a threshold of zero or one gives that rank
 whenever the count is not zero.
+
+THRESHOLD can be written at any time, also while counts are pending and beats
+flow. The new value applies from one link-cycle on. In x16, slot_ready of the
+link-cycle after it already counts on the flit that this link-cycle forms under the
+new value, so the rules of sections 3.1 and 3.2 hold across the write.
 
 7.3 Mode change
 ---------------

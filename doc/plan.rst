@@ -85,6 +85,13 @@ flits in flight, and a credit flit due. A retry request received in the link's o
 cycle turns that link-cycle into a replay after its beat was granted. Three packed
 slots and that stranded beat need four held slots, so HELD_SLOTS is at least 4.
 
+The credit decision in CX uses the acknowledgment and credit limits registered in
+the cycle before, which are the ones the projection of that cycle used, so a
+THRESHOLD write cannot turn a projected protocol flit into a credit flit. The
+retry controller keeps the headroom of a link (outstanding flits less the
+acknowledgments gathered) in 12 bits. Once negative it is held, so acknowledgments
+gathered over stalled link-cycles cannot wrap it into a total that seems to fit.
+
 4. Context store and retry buffer
 =================================
 

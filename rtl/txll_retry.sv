@@ -308,7 +308,9 @@ module txll_retry (
   assign headroom_taken  = now_headroom - {2'b00, event_number};
   assign ack_total_taken = {1'b0, now_received_acks} + {1'b0, event_number};
 
-  assign headroom_left = ack_event ? headroom_taken : now_headroom;
+  // A negative headroom is kept as it is. Further acks while the link is stalled
+  // would otherwise wrap it past -2048 and make an excess total look as if it fits.
+  assign headroom_left = (ack_event && !now_headroom[11]) ? headroom_taken : now_headroom;
   assign ack_fits      = !headroom_left[11];
   assign ack_total     = ack_event ? ack_total_taken : {1'b0, now_received_acks};
   assign ack_any       = ack_total != 11'd0;
@@ -360,6 +362,8 @@ module txll_retry (
   // ==========================================================================
   // CX: credits and acknowledgments to return
   // ==========================================================================
+  logic [9:0]  next_ack_limit;
+  logic [9:0]  next_credit_limit;
   logic [9:0]  ack_limit;
   logic [9:0]  credit_limit;
   logic [10:0] acks_sum_taken;
@@ -372,8 +376,22 @@ module txll_retry (
   logic        credits_nonzero;
 
   // A threshold of zero acts as one, so a zero count is never due
-  assign ack_limit    = (ack_threshold == 10'd0) ? 10'd1 : ack_threshold;
-  assign credit_limit = (credit_threshold == 10'd0) ? 10'd1 : credit_threshold;
+  assign next_ack_limit    = (ack_threshold == 10'd0) ? 10'd1 : ack_threshold;
+  assign next_credit_limit = (credit_threshold == 10'd0) ? 10'd1 : credit_threshold;
+
+  // CX decides with the limits of the cycle before, the ones that the slot_ready
+  // projection of that cycle used for this link-cycle. A THRESHOLD write between
+  // the two would otherwise turn a projected protocol flit into a credit flit.
+  // The reset value is that of THRESHOLD.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_limit    <= 10'h010;
+      credit_limit <= 10'h010;
+    end else begin
+      ack_limit    <= next_ack_limit;
+      credit_limit <= next_credit_limit;
+    end
+  end
 
   assign acks_sum_taken    = {1'b0, now_pending_acks} + {2'b00, event_acks};
   assign credits_sum_taken = {1'b0, now_pending_credits} + {2'b00, event_credits};
@@ -553,8 +571,8 @@ module txll_retry (
   assign pin_credits = rx_event[17:9];
 
   // Margins to the thresholds are formed from registers; only a compare follows the pins
-  assign acks_need    = {2'b00, ack_limit} - {1'b0, acks_sum};
-  assign credits_need = {2'b00, credit_limit} - {1'b0, credits_sum};
+  assign acks_need    = {2'b00, next_ack_limit} - {1'b0, acks_sum};
+  assign credits_need = {2'b00, next_credit_limit} - {1'b0, credits_sum};
 
   // The part that follows the pins is kept apart, so that it meets the rest
   // only in the last select of slot_ready, and the pins meet only a compare.
@@ -571,8 +589,8 @@ module txll_retry (
 
   assign acks_due_next    = !cx_take_credit && (acks_need[11] || (acks_need[10:0] == 11'd0));
   assign credits_due_next = !cx_take_credit && (credits_need[11] || (credits_need[10:0] == 11'd0));
-  assign acks_left        = cx_take_credit ? {1'b0, ack_limit} : acks_need[10:0];
-  assign credits_left     = cx_take_credit ? {1'b0, credit_limit} : credits_need[10:0];
+  assign acks_left        = cx_take_credit ? {1'b0, next_ack_limit} : acks_need[10:0];
+  assign credits_left     = cx_take_credit ? {1'b0, next_credit_limit} : credits_need[10:0];
   assign acks_reach       = {2'b00, pin_acks} >= acks_left;
   assign credits_reach    = {2'b00, pin_credits} >= credits_left;
 
