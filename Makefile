@@ -360,10 +360,12 @@ FORMAL_CASES := abort_holding \
                 data_ungated_free \
                 request_after_acknowledge \
                 request_after_acknowledge_free \
-                sched_clear_threshold \
-                sched_clear_acks \
+                sched_overflow \
                 sched_overflow_threshold \
-                sched_overflow_acks
+                sched_overflow_acks \
+                sched_clear \
+                sched_clear_threshold \
+                sched_clear_acks
 
 .PHONY: $(addprefix formal-,$(FORMAL_CASES))
 
@@ -403,21 +405,32 @@ formal-request_after_acknowledge:
 formal-request_after_acknowledge_free:
 	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/request_after_acknowledge_free 92 " & ~acknowledge_seen;" ";" differ
 
-# The txll_sched.sv line 183 mutant (clear of the four-slot beat case stuck at
-# one) needs an x16 grant with more than five slots held. Each run below drops
-# one of two rules that the specification does not state, and must reach that
-# state ("fails"), or an accepted slot past the nine positions, within 16 cycles.
-formal-sched_clear_threshold:
-	$(SCHED_HELD) build/formal/sched_clear_threshold fails ACKS_SENT
-
-formal-sched_clear_acks:
-	$(SCHED_HELD) build/formal/sched_clear_acks fails THRESHOLD_IDLE
+# Held-slot bound of txll_sched inside the core pipeline, every input free after
+# reset: no accepted slot past the nine positions ("overflow"), and no x16
+# grant of a four-slot beat with six slots held, the case of the txll_sched.sv
+# line 183 mutant ("clear"). Neither is reached within 64 cycles (HOLD_DEPTH,
+# about 7 and 3 minutes on one core). abc pdr decided neither (overflow in 20
+# minutes, clear in 10) and k-induction to depth 24 fails on unreachable
+# states, so no unbounded claim is made.
+# Each partner undoes one part of the retry controller's fix in its copy, keeps
+# the rule that closes the other route, and must find the trace again.
+formal-sched_overflow:
+	$(SCHED_HELD) build/formal/sched_overflow bounded SLOT_OVERFLOW
 
 formal-sched_overflow_threshold:
-	$(SCHED_HELD) build/formal/sched_overflow_threshold fails SLOT_OVERFLOW ACKS_SENT
+	$(SCHED_HELD) build/formal/sched_overflow_threshold fails SLOT_OVERFLOW ACKS_SENT UNDO_LIMITS
 
 formal-sched_overflow_acks:
-	$(SCHED_HELD) build/formal/sched_overflow_acks fails SLOT_OVERFLOW THRESHOLD_IDLE
+	$(SCHED_HELD) build/formal/sched_overflow_acks fails SLOT_OVERFLOW THRESHOLD_IDLE UNDO_HEADROOM
+
+formal-sched_clear:
+	$(SCHED_HELD) build/formal/sched_clear bounded
+
+formal-sched_clear_threshold:
+	$(SCHED_HELD) build/formal/sched_clear_threshold fails ACKS_SENT UNDO_LIMITS
+
+formal-sched_clear_acks:
+	$(SCHED_HELD) build/formal/sched_clear_acks fails THRESHOLD_IDLE UNDO_HEADROOM
 
 ci: function formal place check test early
 

@@ -190,11 +190,13 @@ module sched_core (
       assume (since_access == 5'(ACCESS_GAP));
   end
 
-  // Neither of the two rules below is stated by the interface specification.
-  // Without the first, lowering a threshold turns a link-cycle that was
-  // projected to send a full flit into a credit flit. Without the second,
-  // acknowledgments beyond 2,048 over stalled link-cycles wrap the 12-bit
-  // headroom of the retry controller and corrupt the outstanding count.
+  // Neither of the two rules below is stated by the interface specification,
+  // and the design needs neither. Each closes one route of the partner runs,
+  // whose copy of txll_retry has the other part of the fix undone. Without the
+  // limits registered, lowering a threshold turns a link-cycle that was
+  // projected to send a full flit into a credit flit. Without the negative
+  // headroom held, acknowledgments beyond 2,048 over stalled link-cycles wrap
+  // it and corrupt the outstanding count.
 `ifdef THRESHOLD_IDLE
   // THRESHOLD is written only while STATUS.idle is set
   always_comb begin
