@@ -96,3 +96,22 @@ what   = "unread_input"
 names  = ["rx_event[18]"]
 reason = "bit 18 of the event payload is defined but carried by no event kind"
 
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed for each release
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/cxl_txll.lef"
+built     = "$results/handoff/cxl_txll.lef"
+
+[[rebuilt]]
+committed = "handoff/cxl_txll.pins"
+built     = "$results/handoff/cxl_txll.pins"
+
+[[rebuilt]]
+committed = "handoff/cxl_txll_*.lib"
+built     = "$results/handoff/cxl_txll_*.lib"
+
+[[rebuilt]]
+committed = "handoff/cxl_txll_*.sdc"
+built     = "$results/handoff/cxl_txll_*.sdc"
