@@ -212,4 +212,42 @@ ran about 180 um down the strip and gave 256 ps at the branch inputs on the
 placement estimate, all of it from the wire, so the chain buffers moved to the
 middle of their strips, fed by a tap at the north end.
 
-@RESULTS@
+6. Result
+=========
+
+FP-3 (runs/FP-3.rst) built the tree with 667 buffers (1 root, 2 trunks, 8 taps,
+8 chain, 72 branch and 576 leaf buffers, about 17 um2 more than FP-2's tree).
+The figures below come from scripts/scan_enable_tree.tcl on the routing stage
+and the final database of each pass, at SS on the flow's extraction (``make
+scan-enable`` writes them); the flow's stage reports give the same worst slew.
+
+==========================  ==============  ==============  ==============
+Figure                      FP-2 routing    FP-2 final      FP-3 final
+                            stage                           (routing stage)
+==========================  ==============  ==============  ==============
+buffers                     345             349             667 (667)
+SE pins per leaf net, max   107             107             20 (20)
+worst slew at an SE pin     290.6 ps        277.1 ps        64.2 ps (66.7)
+worst slew in the tree      290.6 ps        277.1 ps        143.1 ps (143.2)
+SE pins over 256 ps         80              25              0 (0)
+wire of the tree            10,289 um       10,271 um       13,181 um
+==========================  ==============  ==============  ==============
+
+The worst slew of the tree is now on the single-load tap nets, which run
+about 120 um down to the chain buffers, and no leaf passes 67 ps. From the
+global-route estimate to the extraction the worst slew rose by 8.6 ps (134.6
+to 143.2 ps), and the ECO's reroute of the whole block moved it by 0.1 ps. The
+tree keeps more than half the limit through routing, so no repair needs to
+touch it. The picture runs/pictures/fp3_scan_en.png shows FP-2 after its ECO
+and FP-3 final side by side.
+
+7. Not checked
+==============
+
+The round-1 ECO database of FP-2 was overwritten by round 2, so its 74 misses
+of up to 347 ps are known only from the record of FP-2. The Elmore split counts
+the coupling capacitance listed in each net's own SPEF section, which gives
+about half the wire capacitance that STA reports, so the wire share there is a
+lower bound. Guide lengths add the long side less the short side of each guide
+box and count overlapping boxes twice. The tree's delay was not measured,
+because mode shift holds scan_en still and sign-off times no path from it.

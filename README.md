@@ -9,7 +9,7 @@ fakeram_256x128 macros, two banks of four. The specification is in
 [doc/interface.rst](doc/interface.rst) (ports and registers) and
 [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocks, budgets).
 
-![Routed layout of run FP-2: the eight SRAMs in four pairs along the north edge, the logic below them by the south pins](runs/pictures/FP-2_layout.png)
+![Routed layout of run FP-3: the eight SRAMs in four pairs along the north edge, the logic below them by the south pins](runs/pictures/FP-3_layout.png)
 
 ## Targets and results
 
@@ -18,22 +18,22 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +4.5 ps at SS (signoff slack, func and shift, SS/TT/FF) | FP-2 | 64860f6 |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +1.4 ps at FF (signoff slack, func and shift, SS/TT/FF) | FP-2 | 64860f6 |
+| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +4.9 ps at SS (signoff slack, func and shift, SS/TT/FF) | FP-3 | 7d7f56d |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF (signoff slack, func and shift, SS/TT/FF) | FP-3 | 7d7f56d |
 | Placed setup at SS, trial netlist | WNS no worse than -47 ps | -17.5 ps (-26.0 ps with the final floorplan) | PL-3, PL-4 | 19c9026, fed967c |
-| Throughput, x16 workload | >= 1,000 flits per 1,000 cycles | 1,000 | bench, signoff function run | fed967c |
+| Throughput, x16 workload | >= 1,000 flits per 1,000 cycles | 1,000 (also on the RTL of e3fabbc) | bench, signoff function run | 7d7f56d |
 | Flit latency, every mode | <= 7 cycles | 6 | bench test=modes | fed967c |
 | Replay latency, every mode | <= 8 cycles | 6 | bench test=modes | fed967c |
 | Starting utilization | 52% | 51.88% at the floorplan | PL-4 | fed967c |
-| Outline | 1.6:1, pin edge long | 238.5 x 149.0 um die | PL-4 | fed967c |
-| SLVT share of instances | <= 32% | 4.89% (2,215 of 45,312, check_slvt on 6_final.odb) | FP-2 | 64860f6 |
-| Scan chains | 8, lengths within 5% | 8 of 1,145 and 1,146 flops | PL-4 | fed967c |
-| Clock-pin slew | <= 60 ps at TT | 26.1 ps at TT, 0 of 9,164 pins over (signoff clocks) | FP-2 | 64860f6 |
-| Port registers from the mean arrival | within signoff's bound | 34.2 ps at SS against a bound of 47.05 ps, 0 of 1,100 over (signoff clocks) | FP-2 | 64860f6 |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 (signoff routing) | FP-2 | 64860f6 |
+| Outline | 1.6:1, pin edge long; die at most 35,600 um2 | 238.464 x 149.040 um, 35,541 um2 (signoff goals) | FP-3 | 7d7f56d |
+| SLVT share of instances | <= 32% | 4.85% (2,198 of 45,349, check_slvt on 6_final.odb) | FP-3 | 7d7f56d |
+| Scan chains | 8, lengths within 5% | 8 of 1,145 and 1,146 flops, shift simulated through each (make signoff-own) | FP-3 | 7d7f56d |
+| Clock-pin slew | <= 60 ps at TT | 25.7 ps at TT, 0 of 9,164 pins over (signoff clocks) | FP-3 | 7d7f56d |
+| Port registers from the mean arrival | within signoff's bound | 33.3 ps at SS against a bound of 47.05 ps, 0 of 1,100 over (signoff clocks) | FP-3 | 7d7f56d |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 (signoff routing) | FP-3 | 7d7f56d |
 | Withdrawn fakeram7_256x256 | no instance or view | none (check_kit) | make ci | fed967c |
-| Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.17% (8.2 mV, VSS) at 77.7 mW on the workload (estimate: typical-only SRAM view) | FP-2 | 64860f6 |
-| Slew and capacitance | Liberty and SDC limits | no miss (signoff electrical, 13 of 13) | FP-2 | 64860f6 |
+| Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.15% (8.1 mV, VSS) at 77.6 mW on the workload (estimate: typical-only SRAM view) | FP-3 | 7d7f56d |
+| Slew and capacitance | Liberty and SDC limits | no miss, worst slew 271.9 ps of 320 (signoff electrical, 13 of 13); scan_en pins at most 64.2 ps | FP-3 | 7d7f56d |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | default draw 29 of 30 and 20 of 20; draws 2 to 5 at least 28 of 30 and 19 of 20 (runs/MR-1.rst) | MR-1 | 1c6152a |
 
 Figures from the flow's own extraction are estimates until the sign-off command
@@ -42,53 +42,63 @@ through it rests on that view with a 10% derate.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run on FP-2 (`signoff run
-signoff/cxl_txll.toml -D results=build/backend`, signoff 1.6d, every check, modes
-func and shift, SS, TT and FF, with an empty signoff/pending) ended
-`SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, first with the bench of commit 64860f6 and again with the bench
-of commit 7a78e67 (runs/MR-1.rst). Its lines and worst paths per mode and corner
-are in runs/FP-2.rst, section 4; runs/signoff.csv holds the recorded figures.
-A `make signoff` from a clean clone of commit 6f91a5c rebuilt the same final
-DEF and netlist byte for byte and also ended SIGNOFF PASS, with the project's
-own checks passing (runs/FP-2.rst, section 4).
+Latest full pass, FP-3 (runs/FP-3.rst): `make signoff` from a clean clone of
+commit 7d7f56d, RTL 19c9026, with the scan_en tree of its own (runs/SE-1.rst)
+and the outline goal in the limits. Its whole sign-off run (signoff 1.6d, every check,
+modes func and shift, SS, TT and FF, lock judged, goals including die_area_um2)
+ended `SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, and the project's own checks passed (floorplan, SLVT 4.85%, check_kit, scan shift through all 8 chains, four-state reset, and the timing models within 3 ps or 2% of the block, worst 3.3 ps).
+Sign-off setup +4.9 ps at SS and hold +2.9 ps at FF (FP-2: +4.5 and +1.4 ps);
+45,349 placed cells, 7,055.5 um2 of standard cells, 55.2% utilization; one ECO
+round with 0 router violations. The scan_en tree keeps every enable pin at or
+under 66.7 ps after routing, against 290.6 ps on the generic tree of FP-2.
 
-RTL freeze: the RTL is frozen at commit 19c9026 (the files under rtl/ and
-design.json). No report of runs FP-1 and FP-2 called for an RTL change; later RTL
-changes need a reason from a report, a review or a failing test. Line and branch
-coverage are 100% and run in CI (`make function`).
+RTL: the RTL was frozen at commit 19c9026 until a bench case showed that a
+burst of acknowledgments in link-cycles stalled by flit_ready made the retry
+controller keep an excess total, so that two accepted slots were lost and two
+sent twice. txll_retry now holds a negative headroom and decides its credit
+flit with the thresholds that slot_ready used (commits 0aaf422 for the bench
+case, de6863e for the RTL and f8fe007 for the proofs; Interface specification,
+sections 5.2 and 7.2). On the new RTL the bench,
+coverage (100% lines and branches) and the mutant check (29 of 30 and 20 of 20)
+pass, and a trial placement gave setup +7.0 ps at SS where the old RTL gave
+-26.0 ps. The new RTL has not been through a full pass: FP-3 signs off the RTL
+of 19c9026, and the next full pass will carry the change.
 
-Latest full pass, FP-2 (runs/FP-2.rst): RTL 19c9026, floorplan of fed967c, flow
-64860f6, in build/backend. Die 238.464 x 149.040 um, core 234.144 x 142.830 um,
-45,312 placed cells without fill, 7,021 um2 of standard cells, 55.1%
-utilization. Sign-off timing: setup +4.5 ps at SS, hold +1.4 ps at FF, the same
-as the flow's own figures after two ECO rounds; no slew or capacitance miss;
-0 router violations, 0 DRC violations on the windows that the sign-off command
-drew. The project's own checks on its final database and netlist
-(`make signoff-own`) pass: utilization at the floorplan 51.88%, outline, macros,
-pins in order, layers, 8 scan chains of 1,145 and 1,146 flops with scan shift
-simulated through each, the four-state reset simulation, SLVT 4.89%, no
-fakeram7_256x256 instance or view.
+Release 1.0 has not been run. `make handoff` builds every view for integration
+(doc/integration.rst, section 13), and handoff/ holds the text views of FP-3
+with their [[rebuilt]] entries in signoff/cxl_txll.toml. Because the RTL has
+changed since, the release needs a full pass on the new RTL, its views committed,
+and then `make signoff` and `signoff run signoff/cxl_txll.toml --release` from a
+clean clone.
 
 Open:
 
-- Each ECO round routes the whole block again (about 35 minutes), because
-  incremental routing stopped on DRT-1231; the first round's routing raised
-  scan-enable slews past the limit, which a second round repaired. The cause is
-  not known.
+- ECO rounds still route the whole block again (38 minutes in FP-3, after a
+  15-minute incremental route that stops). The router stops with DRT-1231 on an
+  SE pin of an unchanged flop whenever it resumes on a routed block, even with
+  nothing changed (runs/FP-3.rst, section 3); three different attempts failed.
+- In FP-3 the second ECO round, which the flow's 5 ps setup floor asked for at
+  +4.9 ps, was stopped by hand (runs/FP-3.rst, section 3).
+- The RTL change after FP-3 has had no gate-level simulation, equivalence or
+  timing run yet. Its proof that no more slots are accepted than the nine
+  positions hold (`make formal`, formal-sched_*) is bounded at 64 cycles; no
+  unbounded proof was decided. On the old RTL the THRESHOLD route broke the
+  slot_ready rule, but a lost slot at the ports was shown only on the
+  acknowledgment route.
+- Two surviving mutants stay: txll_ring.sv line 173 (an answer one or two core
+  cycles early, which shows only with a ring period of 4.705 ns or less, while
+  the specification fixes 5 ns) and REPLAY_COUNT bits 11 to 15, which are
+  never read as 1 (bit 15 takes 32,768 replays a link, more than a bench run's
+  time allows). The txll_ring proofs start from the all-zero state and cover
+  txll_ring alone.
 - DRC runs on the windows that the sign-off command draws, not the whole die.
-- Mutants: draws 2 and 3 of the sign-off command's mutant check failed on the
-  bench of the FP-2 sign-off run (25 and 22 of 30). The bench gained cases and
-  an exact slot_ready check, and every draw from 1 to 5 now passes
-  (runs/MR-1.rst). Five surviving txll_ring mutants are proved by `make formal`
-  to change no output under the specified clocks and resets, from the all-zero
-  state and for txll_ring alone. Two survivors are neither caught nor proved:
-  txll_ring.sv line 173 (the answer raised one or two core cycles early, which
-  shows only with a ring period of 4.705 ns or less) and txll_sched.sv line 183
-  (a grant with six slots held, which the grant rule never reaches).
 - The SDC sets no clock-path slew limit, so the project has no own per-pin clock
-  slew check; the flow reports the worst clock-pin slew (32.7 ps at the worst
-  corner in FP-2) and the sign-off command's clocks check judges the 60 ps bound.
+  slew check; the sign-off command's clocks check judges the 60 ps bound.
+- The timing models carry no derate, power or mode shift, the abstract no
+  antenna data, and mode shift needs the kit's clock-gate Liberty without its
+  enable condition (doc/integration.rst, section 13). The datasheet's figures are
+  those of FP-2 until the release run.
 
 ## Use
 
@@ -104,7 +114,8 @@ of its inputs changes.
 | `make handoff` | views for integration in `$(RESULTS)/handoff`: GDS, netlists without and with physical cells, SPEF per corner, standalone SDC per mode, LEF abstract, pin order (checked against `flow/cxl_txll.pins`) and a Liberty model of mode func per corner |
 | `make check-model` | the Liberty models against the block at SS and FF, by interface (part of `make signoff`); `make test-handoff` shows it and the pin-order check failing on bad inputs |
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
-| `make formal` | proofs that surviving txll_ring mutants change no output (in CI), each with a run that must find a difference |
+| `make formal` | proofs that surviving txll_ring mutants change no output, and the bound on held slots of txll_sched (in CI), each with a run that must find a difference |
+| `make scan-enable` | per-net figures and a picture of the scan_en tree on the routed and final block (installs matplotlib from PyPI if missing) |
 | `make model` | the Murphi models of the retry protocol (outside CI; installs Debian's rumur) |
 
 Tools needed: the machine's `signoff` command (the project's sign-off, configured in
