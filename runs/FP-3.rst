@@ -128,7 +128,9 @@ lines::
 
 The [[rebuilt]] entries were added after this run, with the views of this run
 committed in handoff/. ``signoff run --only rebuilt`` on this build then passed
-7 of 7 items. A second whole run with ``--record`` renewed runs/signoff.csv.
+7 of 7 items. A second whole run with ``--record`` on the same build renewed runs/signoff.csv
+and ended ``SIGNOFF PASS cxl_txll: 28 passed``, with record not applicable
+while it records.
 
 Worst paths per mode and corner from the run (report.json, slack check):
 
