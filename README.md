@@ -50,7 +50,8 @@ ended `SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`, and the project's own checks passed (floorplan, SLVT 4.85%, check_kit, scan shift through all 8 chains, four-state reset, and the timing models within 3 ps or 2% of the block, worst 3.3 ps).
 Sign-off setup +4.9 ps at SS and hold +2.9 ps at FF (FP-2: +4.5 and +1.4 ps);
 45,349 placed cells, 7,055.5 um2 of standard cells, 55.2% utilization; one ECO
-round with 0 router violations. The scan_en tree keeps every enable pin at or
+round with 0 router violations (a second, asked for at 0.1 ps under the 5 ps
+floor, was stopped by hand). The scan_en tree keeps every enable pin at or
 under 66.7 ps after routing, against 290.6 ps on the generic tree of FP-2.
 
 RTL: the RTL was frozen at commit 19c9026 until a bench case showed that a
