@@ -128,28 +128,38 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route
 
 # Each round of the ECO is a session of its own on the database that the
 # previous one wrote; the rounds end once timing is met. A round routes only
-# the nets it changed, and routes the whole block again in a second session
-# when that route stops (DRT-1231, a pin without an access point) or leaves
-# violations.
+# the nets it changed. When that route stops on a pin without an access
+# point (DRT-1231), a second session repeats the round with that pin's net
+# routed again too; when that stops as well, or a route leaves violations,
+# a last session routes the whole block again.
 ECO_ROUNDS ?= 3
+ECO_ATTEMPTS ?= 2
 
 eco: $(RESULTS)/6_eco.odb
 
 $(STAMPS)/eco: $(RESULTS)/6_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(RESULTS)/6_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),rounds $(ECO_ROUNDS))
+	$(call stamp,$(RESULTS)/6_route.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS),rounds $(ECO_ROUNDS) attempts $(ECO_ATTEMPTS))
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco
 	cp $(RESULTS)/6_route.odb $@
 	cp $(RESULTS)/6_route.spef $(RESULTS)/6_eco.spef
 	cp $(RESULTS)/6_route.rpt $(RESULTS)/6_eco.rpt
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	  if ! ECO_ROUND=$$round ECO_ROUTE=incremental $(OPENROAD) flow/eco.tcl > $(RESULTS)/6_eco_$$round.log 2>&1; then \
-	    grep -q "eco: incremental route" $(RESULTS)/6_eco_$$round.log || { tail -20 $(RESULTS)/6_eco_$$round.log; exit 1; }; \
-	    grep -m1 "eco: incremental route" $(RESULTS)/6_eco_$$round.log; \
-	    mv $(RESULTS)/6_eco_$$round.log $(RESULTS)/6_eco_$${round}_incremental.log; \
-	    ECO_ROUND=$$round ECO_ROUTE=whole $(OPENROAD) flow/eco.tcl > $(RESULTS)/6_eco_$$round.log 2>&1 || { tail -20 $(RESULTS)/6_eco_$$round.log; exit 1; }; \
+	  log=$(RESULTS)/6_eco_$$round.log; pins=""; routed=0; \
+	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    if ECO_ROUND=$$round ECO_ROUTE=incremental ECO_FREE_PINS="$$pins" $(OPENROAD) flow/eco.tcl > $$log 2>&1; then routed=1; break; fi; \
+	    grep -q "eco: incremental route" $$log || { tail -20 $$log; exit 1; }; \
+	    grep -m1 "eco: incremental route" $$log; \
+	    suffix=incremental; [ $$attempt = 1 ] || suffix=incremental_$$attempt; \
+	    mv $$log $(RESULTS)/6_eco_$${round}_$$suffix.log; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(RESULTS)/6_eco_$${round}_$$suffix.log | head -1); \
+	    [ -n "$$pin" ] || break; \
+	    pins="$$pins $$pin"; \
+	  done; \
+	  if [ $$routed = 0 ]; then \
+	    ECO_ROUND=$$round ECO_ROUTE=whole $(OPENROAD) flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  fi; \
-	  if grep -q "nothing to repair" $(RESULTS)/6_eco_$$round.log; then break; fi; \
+	  if grep -q "nothing to repair" $$log; then break; fi; \
 	  cp $(RESULTS)/6_eco_$$round.rpt $(RESULTS)/6_eco.rpt; \
 	done
 

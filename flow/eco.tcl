@@ -108,6 +108,36 @@ dict for {name pins} [net_shapes] {
 }
 puts "eco: round $round, $changed changed nets to route again"
 
+# A second incremental attempt names the pins at which the first one stopped
+# (DRT-1231, a pin without an access point, on nets that the repair did not
+# touch). Their nets lose their wires too and are routed again with the rest.
+set freed 0
+if {[info exists ::env(ECO_FREE_PINS)] && $route_mode ne "whole"} {
+  foreach pin [split [string trim $::env(ECO_FREE_PINS)]] {
+    if {$pin eq ""} continue
+    # The router prints the name as the database holds it, brackets escaped
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\\" ""] [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+      incr freed
+    }
+    puts "eco: round $round, net [[$iterm getNet] getName] of pin $pin is routed again"
+  }
+}
+
 # In the whole mode every net, clock nets too, loses its wires, and the
 # router routes the block again along the global routes. The Makefile falls
 # back to it when the incremental route stops, since a second detailed_route
@@ -151,4 +181,4 @@ write_db $results/6_eco.odb
 write_extracted $results/6_eco.spef
 read_extracted $results/6_eco.spef
 stage_report 6_eco_$round [list "router violations" $violations "route mode" $route_mode \
-  "nets routed again" $changed "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]
+  "nets routed again" $changed "nets freed at DRT-1231 pins" $freed "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]
