@@ -26,7 +26,7 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
-        check-model test-handoff scan-enable
+        check-model test-handoff scan-enable datasheet test-datasheet
 .DELETE_ON_ERROR:
 
 all: place
@@ -248,6 +248,33 @@ check-model: $(HANDOFF_LIB) $(HANDOFF)/$(DESIGN).v
 	    $(HANDOFF_WORK)/model_ports_model_$$corner.tsv || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Integration datasheet
+# ----------------------------------------------------------------------------
+
+# Every figure of the datasheet, from the sign-off report of the build, the
+# hand-off views and one OpenSTA session for each corner. A figure that can't
+# be found prints as MISSING and fails the target.
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+DATASHEET      := $(RESULTS)/datasheet
+
+datasheet: $(RESULTS)/6_final.odb $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEF) \
+  $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/arrival_func_$(corner).tsv) scripts/datasheet.tcl scripts/datasheet.py
+	@mkdir -p $(DATASHEET)
+	status=0; \
+	for corner in $(CORNERS); do \
+	  rm -f $(DATASHEET)/sta_$$corner.tsv; \
+	  CORNER=$$corner $(OPENROAD) scripts/datasheet.tcl > $(DATASHEET)/sta_$$corner.log 2>&1 || { tail -5 $(DATASHEET)/sta_$$corner.log; status=1; }; \
+	done; \
+	$(RUN) python3 scripts/datasheet.py $(RESULTS) $(SIGNOFF_REPORT) $(RESULTS)/datasheet.txt || status=1; \
+	exit $$status
+
+# The datasheet from a sign-off report without its ir check
+test-datasheet:
+	@mkdir -p $(TESTS)
+	jq 'del(.checks.ir)' $(SIGNOFF_REPORT) > $(TESTS)/report_without_ir.json
+	$(call expect_failure,datasheet_without_ir,python3 scripts/datasheet.py $(RESULTS) $(TESTS)/report_without_ir.json $(TESTS)/datasheet_without_ir.txt,VDD block drop .*MISSING no ir check)
 
 # ----------------------------------------------------------------------------
 # scan_en tree: per-net figures of the routed and final block, and a picture
