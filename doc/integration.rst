@@ -19,7 +19,8 @@ specified in the document cxl_txll interface and the structure in cxl_txll plan.
 The figures below come from run FP-2 (RTL of commit 19c9026, floorplan of commit
 fed967c, flow of commit 64860f6), measured either by the sign-off command on its
 final database or by an OpenSTA session on the same database and parasitics. Each
-table names its run.
+table names its run. The figures of sections 2 to 12 are printed by ``make
+datasheet`` from a build and the sign-off report of that build.
 
 2. Outline
 ==========

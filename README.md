@@ -113,6 +113,7 @@ of its inputs changes.
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching |
 | `make gds` | clock tree, routing, ECO, finish and the GDS |
 | `make handoff` | views for integration in `$(RESULTS)/handoff`: GDS, netlists without and with physical cells, SPEF per corner, standalone SDC per mode, LEF abstract, pin order (checked against `flow/cxl_txll.pins`) and a Liberty model of mode func per corner |
+| `make datasheet` | every figure of sections 2 to 12 of the integration datasheet in `$(RESULTS)/datasheet.txt`, from the sign-off report of that build (`SIGNOFF_REPORT`), the hand-off views and an OpenSTA session per corner; fails if a figure is missing, which `make test-datasheet` shows on a report without its ir check |
 | `make check-model` | the Liberty models against the block at SS and FF, by interface (part of `make signoff`); `make test-handoff` shows it and the pin-order check failing on bad inputs |
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
 | `make formal` | proofs that surviving txll_ring mutants change no output, and the bound on held slots of txll_sched (in CI), each with a run that must find a difference |
