@@ -273,7 +273,8 @@ datasheet: $(RESULTS)/6_final.odb $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).
 # The datasheet from a sign-off report without its ir check
 test-datasheet:
 	@mkdir -p $(TESTS)
-	jq 'del(.checks.ir)' $(SIGNOFF_REPORT) > $(TESTS)/report_without_ir.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(SIGNOFF_REPORT) $(TESTS)/report_without_ir.json
 	$(call expect_failure,datasheet_without_ir,python3 scripts/datasheet.py $(RESULTS) $(TESTS)/report_without_ir.json $(TESTS)/datasheet_without_ir.txt,VDD block drop .*MISSING no ir check)
 
 # ----------------------------------------------------------------------------
