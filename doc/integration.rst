@@ -119,9 +119,11 @@ M8     horizontal  0.080       power mesh
 M9     vertical    0.080       power mesh, supply pins
 =====  ==========  ==========  ===========================================
 
-The abstract of run FP-2 obstructs M1 to M9 over x = 2.16 to 236.304 um for the
-full die height, so the port floorplan routes nothing across the block and reaches it only
-at its pins. The west and east strips of 2.16 um are free in the abstract.
+The abstract obstructs M1 to M7 over the whole die, except for a clearance around
+each signal pin on M5, so the port floorplan routes no signal across the block and
+reaches it only at its pins. On M8 and M9 the abstract holds only the supply
+straps (section 5.1), and the space between them is left to the port's power
+grid.
 
 Inside the die the block keeps its own margins (section 2), and its macros keep a
 halo of 2.0 um from its standard cells. DRC of the block against an abutting
