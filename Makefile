@@ -26,7 +26,7 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
-        check-model test-handoff scan-enable
+        check-model test-handoff scan-enable replay-count test-replay-count
 .DELETE_ON_ERROR:
 
 all: place
@@ -349,7 +349,7 @@ endef
 CHECK_FLOORPLAN = FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(TESTS)/$(1).odb $(OPENROAD) scripts/check_floorplan.tcl
 GUARD = CASE=tests/cases/$(1) GUARD_DB=$(PLACED_DB) $(OPENROAD) scripts/guard_case.tcl
 
-test: test-kit test-guards test-checks test-scan
+test: test-kit test-guards test-checks test-scan test-replay-count
 
 test-kit: $(KIT)/lef.list
 	$(call expect_failure,kit_withdrawn_check,scripts/check_kit.sh $(KIT) tests/cases/withdrawn_sram.v,instantiates fakeram7_256x256)
@@ -394,6 +394,28 @@ test-handoff: $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_ss.lib
 	$(call MODEL_PORTS,slow_arc,ss,$(TESTS)/slow_arc.lib)
 	$(call expect_failure,model_slow_arc,python3 scripts/check_model.py ss $(HANDOFF_WORK)/model_ports_block_ss.tsv \
 	  $(HANDOFF_WORK)/model_ports_slow_arc_ss.tsv,check_model: FAIL)
+
+# ----------------------------------------------------------------------------
+# REPLAY_COUNT through bit 15 and saturation, a bench run of its own
+# ----------------------------------------------------------------------------
+
+# The run issues about 262,000 replays, far past the time of a sign-off run,
+# so it stays out of design.json.
+REPLAY_COUNT_RUN := TB_PLUSARGS="+test=replays" taskset -c $(FLOW_CPUS) tb/run.sh
+
+replay-count:
+	TB_BUILD=build/replay_count $(REPLAY_COUNT_RUN)
+
+# A copy of the RTL with bit 13 stuck at 0, and one that wraps past FFFFh
+test-replay-count:
+	rm -rf $(TESTS)/replay_count_bit13 && mkdir -p $(TESTS)/replay_count_bit13 && cp -r rtl $(TESTS)/replay_count_bit13/
+	sed -i -f tests/cases/replay_count_bit13.sed $(TESTS)/replay_count_bit13/rtl/txll_csr.sv
+	! cmp -s rtl/txll_csr.sv $(TESTS)/replay_count_bit13/rtl/txll_csr.sv
+	$(call expect_failure,replay_count_bit13,RTL_ROOT=$(TESTS)/replay_count_bit13 TB_BUILD=$(TESTS)/replay_count_bit13/tb $(REPLAY_COUNT_RUN),ERROR.*REPLAY_COUNT)
+	rm -rf $(TESTS)/replay_count_wrap && mkdir -p $(TESTS)/replay_count_wrap && cp -r rtl $(TESTS)/replay_count_wrap/
+	sed -i -f tests/cases/replay_count_wrap.sed $(TESTS)/replay_count_wrap/rtl/txll_csr.sv
+	! cmp -s rtl/txll_csr.sv $(TESTS)/replay_count_wrap/rtl/txll_csr.sv
+	$(call expect_failure,replay_count_wrap,RTL_ROOT=$(TESTS)/replay_count_wrap TB_BUILD=$(TESTS)/replay_count_wrap/tb $(REPLAY_COUNT_RUN),ERROR.*REPLAY_COUNT)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -525,7 +547,7 @@ formal-sched_clear_threshold:
 formal-sched_clear_acks:
 	$(SCHED_HELD) build/formal/sched_clear_acks fails THRESHOLD_IDLE UNDO_HEADROOM
 
-ci: function formal place check test early
+ci: function replay-count formal place check test early
 
 clean:
 	rm -rf $(RESULTS) $(KIT) $(TESTS)
