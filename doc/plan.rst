@@ -318,3 +318,18 @@ about 30% below the estimate and the planned size is corrected to about 35,000
 placed instances. The design is neither padded nor cut to reach the estimate. The
 smaller cell area also gives a smaller core than the plan first assumed (section 6.1),
 since the core is sized from the cells actually synthesized.
+
+10. Verification
+================
+
+The testbench checks the ports and registers against its reference model in the
+twelve runs that the sign-off command repeats for gate-level simulation and mutants,
+so each run is kept short. REPLAY_COUNT needs 65,535 replays on a link to saturate,
+far more than such a run can hold, so one more run (+test=replays,
+``make replay-count``, part of CI) stands outside the sign-off runs. In mode 3 it
+issues about 262,000 retry requests over the four links and reads each link's
+counter over the ring at a pattern and at its complement, so that every bit is read
+as 1 and as 0, then at FFFFh, again after further replays, after a clearing write to
+each link in turn and after a few replays more. ``make test-replay-count`` runs the
+same case on copies of the RTL with bit 13 stuck at 0 and with a counter that wraps
+past FFFFh, and passes only when both fail.

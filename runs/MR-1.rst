@@ -147,3 +147,71 @@ core cycles for the four links at one retry request per link-cycle, or about
 2.6 s of simulation, more than the 2 s that a bench run may take. The
 specification fixes ring_clk at 5 ns and the sign-off bench check applies
 exactly that period, so line 173 can't be reached by a case.
+
+Replay counter
+==============
+
+Commit e85d205 adds a bench run of its own, +test=replays (``make replay-count``),
+outside the twelve sign-off runs. In mode 3 it drives 262,190 replays over the
+four links and reads each REPLAY_COUNT over the ring at a pattern (5555h,
+5145h, 4515h, 1455h for links 0 to 3), at its complement, at FFFFh, after 5 to 8
+further replays, after a clearing write to each link in turn and after 3 to 9
+replays more. The run takes 801,513 cycles (755 us of simulated time) and ends
+BENCH PASS. On cores 8 to 14 of the shared machine it took 4.3 to 7.5 s of wall
+time over nine runs, and the Verilator build about 67 s. On the mutant benches of
+the sign-off command (unique X start, random reset values) it took 4.7 to 5.9 s.
+
+Draws 2 to 5 were run again on commit ff37710, the bench before the new run. The
+following table gives their scores.
+
+========  ================  ================  ===========
+Draw      All modules       Control logic     Wall time
+========  ================  ================  ===========
+2         29 of 30, 96.7%   19 of 20, 95%     108 s
+3         28 of 30, 93.3%   20 of 20, 100%    134 s
+4         28 of 30, 93.3%   20 of 20, 100%    103 s
+5         29 of 30, 96.7%   19 of 20, 95%     106 s
+========  ================  ================  ===========
+
+None of their survivors is in REPLAY_COUNT. The nine drawn mutants that touch it
+are caught by the sign-off runs already, and each was run again on the mutant
+bench rebuilt with the bench of commit e85d205 and +test=replays alone. The
+following table gives the outcome.
+
+=====  ======  ===============================================  =================  ===============================================
+Draw   Number  Change in txll_csr.sv                            Sign-off runs      +test=replays
+=====  ======  ===============================================  =================  ===============================================
+2      7       line 99, write decode stuck at 0                 caught (ring)      caught, REPLAY_COUNT[2] FFFFh after its clear
+2      106     line 143, link 2 bit 10 stuck at 0               caught (resets)    caught, REPLAY_COUNT[2] 0115h for 4515h
+2      109     line 99, 'replay_link == link' stuck at 0        caught (ring)      caught, REPLAY_COUNT[3] FFFFh after its clear
+3      92      line 132, bit 13 of the sum stuck at 1           caught (random)    caught, REPLAY_COUNT[0] B555h for 5555h
+3      96      line 99, write decode inverted                   caught (random)    caught, REPLAY_COUNT[3] 0 for EBAAh
+4      3       line 83, select_replay_count inverted            caught (random)    caught, REPLAY_COUNT[0] read answers an error
+4      25      line 113, replay_started_pulse reset value       caught (random)    caught, REPLAY_COUNT[1] 5146h for 5145h
+5      3       line 231, read of link 2 bit 6 stuck at 0        caught (resets)    caught, REPLAY_COUNT[2] BAAAh for BAEAh
+5      105     line 99, write_access stuck at 1                 caught (random)    caught, REPLAY_COUNT[2] 75D5h for BAEAh
+=====  ======  ===============================================  =================  ===============================================
+
+Because no draw holds a mutant of bits 11 to 15 or of the saturation, seven such
+changes were made by hand on a copy of the RTL (line 165, every link) and run
+through the twelve sign-off runs and through +test=replays. The following table
+gives the outcome. The twelve runs pass every one of them.
+
+====================  ==============  ================================================
+Change                Sign-off runs   +test=replays
+====================  ==============  ================================================
+bit 11 stuck at 0     pass            fails, REPLAY_COUNT[0] 0555h for 5555h
+bit 12 stuck at 0     pass            fails, REPLAY_COUNT[0] 0555h for 5555h
+bit 13 stuck at 0     pass            fails, REPLAY_COUNT[0] 1555h for 5555h
+bit 14 stuck at 0     pass            fails, REPLAY_COUNT[0] 1555h for 5555h
+bit 15 stuck at 0     pass            fails, REPLAY_COUNT[0] 2AAAh for AAAAh
+wraps past FFFFh      pass            fails, REPLAY_COUNT[0] 0004h past saturation
+stops at FFFEh        pass            fails, REPLAY_COUNT[0] FFFEh for FFFFh
+====================  ==============  ================================================
+
+``make test-replay-count`` keeps two of them (bit 13 and the wrap) as bad inputs
+that must fail. Not run: +test=replays on a netlist, and the hand-made changes as
+mutants of the sign-off command, which draws only its own. Draw 3 now leaves a
+survivor in txll_retry.sv line 479 (bit 9 of link 2's ack_sequence stuck at 0)
+that the table of section 3, made on the RTL before the txll_retry change, does
+not hold. It was not looked into.

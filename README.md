@@ -109,12 +109,13 @@ of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (bench, coverage, mutants), `make formal`, flow through placement, own checks, bad-input tests, `signoff run --early` |
+| `make ci` | the test command: sign-off function checks (bench, coverage, mutants), the REPLAY_COUNT run, `make formal`, flow through placement, own checks, bad-input tests, `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching |
 | `make gds` | clock tree, routing, ECO, finish and the GDS |
 | `make handoff` | views for integration in `$(RESULTS)/handoff`: GDS, netlists without and with physical cells, SPEF per corner, standalone SDC per mode, LEF abstract, pin order (checked against `flow/cxl_txll.pins`) and a Liberty model of mode func per corner |
 | `make check-model` | the Liberty models against the block at SS and FF, by interface (part of `make signoff`); `make test-handoff` shows it and the pin-order check failing on bad inputs |
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
+| `make replay-count` | the bench run `+test=replays` on the RTL, outside the sign-off runs: about 262,000 replays, each link's REPLAY_COUNT read with every bit set and clear, saturated at FFFFh and cleared (in CI); `make test-replay-count` shows it failing on copies of the RTL with bit 13 stuck at 0 and with a counter that wraps |
 | `make formal` | proofs that surviving txll_ring mutants change no output, and the bound on held slots of txll_sched (in CI), each with a run that must find a difference |
 | `make scan-enable` | per-net figures and a picture of the scan_en tree on the routed and final block (installs matplotlib from PyPI if missing) |
 | `make model` | the Murphi models of the retry protocol (outside CI; installs Debian's rumur) |
