@@ -211,7 +211,12 @@ stops at FFFEh        pass            fails, REPLAY_COUNT[0] FFFEh for FFFFh
 
 ``make test-replay-count`` keeps two of them (bit 13 and the wrap) as bad inputs
 that must fail. Not run: +test=replays on a netlist, and the hand-made changes as
-mutants of the sign-off command, which draws only its own. Draw 3 now leaves a
-survivor in txll_retry.sv line 479 (bit 9 of link 2's ack_sequence stuck at 0)
-that the table of section 3, made on the RTL before the txll_retry change, does
-not hold. It was not looked into.
+mutants of the sign-off command, which draws only its own. Draw 3 left a survivor
+in txll_retry.sv line 479 (bit 9 of link 2's ack_sequence stuck at 0), which the
+table of section 3, made on the RTL before the txll_retry change, does not hold.
+The wrap run acknowledged only up to about 384 on the 128- and 256-entry regions
+before its replay, so bit 9 was never set there. It now carries those links past
+640 and fails if any link has acknowledged less than 512 before the fill. On the
+draw-3 mutant bench rebuilt with that bench, the wrap run passes with no mutant
+and catches mutant 32 (a missing FLIT_REPLAY of sequence 636 on link 2). The run
+grew from about 27,600 to 34,404 cycles.
