@@ -73,7 +73,11 @@ global_route -start_incremental
 # to 10%, and a changed net is timed on the placement estimate until it is
 # routed: repair leaves 20% of headroom.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -verbose
+
+# Buffer removal is left out: on the routed block of the release run its first
+# move stopped the session with GRT-0703 (no route segment at a pin of the
+# merged net) inside the incremental global route.
+repair_timing -setup -hold -skip_buffer_removal -setup_margin $eco_setup_margin -hold_margin $hold_margin -verbose
 check_slvt_share
 
 # Only new and resized cells may move; the others are locked meanwhile.
