@@ -27,6 +27,48 @@ proc net_shapes {} {
   return $shapes
 }
 
+# Logic cells of the paths under the target move to SLVT, pass by pass. The
+# kit's Vt flavours share one layout, so no pin or wire moves.
+proc swap_to_slvt {target} {
+  set block [ord::get_db_block]
+  set report $::results/6_eco_swap_paths.rpt
+  set swapped 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $target} break
+    report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $target -format full > $report
+    set channel [open $report]
+    set names {}
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+ [\^v] (\S+)/\S+ \((\S+)_ASAP7_75t_(L|R)\)} $line -> name cell]} {
+        if {![regexp {^(DFF|SDF|DLL|ICG)} $cell]} {
+          lappend names $name
+        }
+      }
+    }
+    close $channel
+    set count 0
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [[$inst getMaster] getName]
+      set faster [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+      if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+      if {[catch {replace_cell [$inst getName] $faster} message]} {
+        puts "eco: $name kept as $master: $message"
+        continue
+      }
+      incr count
+    }
+    puts "eco: swap pass $pass, $count cells to SLVT"
+    if {$count == 0} break
+    incr swapped $count
+  }
+  return $swapped
+}
+
 proc hold_and_electrical_met {} {
   expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::eco_hold_floor
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
@@ -74,10 +116,14 @@ global_route -start_incremental
 # routed: repair leaves 20% of headroom.
 repair_design -slew_margin 20 -cap_margin 20
 
+# The whole-block route of the release run moved hold by up to 3.4 ps below
+# the 5 ps that repair had left, under the 2 ps floor.
+set eco_hold_margin 8
+
 # Buffer removal is left out: on the routed block of the release run its first
 # move stopped the session with GRT-0703 (no route segment at a pin of the
 # merged net) inside the incremental global route.
-repair_timing -setup -hold -skip_buffer_removal -setup_margin $eco_setup_margin -hold_margin $hold_margin -verbose
+repair_timing -setup -hold -skip_buffer_removal -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
 check_slvt_share
 
 # Only new and resized cells may move; the others are locked meanwhile.
@@ -142,6 +188,15 @@ if {[info exists ::env(ECO_FREE_PINS)] && $route_mode ne "whole"} {
   }
 }
 
+# Incremental routes of 736 and 775 changed nets stopped on DRT-1231 in every
+# session, and one of 155 nets routed clean, so a large change is routed whole
+# in this session at once.
+set eco_incremental_limit 400
+if {$route_mode eq "incremental" && $changed > $eco_incremental_limit} {
+  puts "eco: round $round, $changed changed nets, over $eco_incremental_limit: whole route"
+  set route_mode whole
+}
+
 # In the whole mode every net, clock nets too, loses its wires, and the
 # router routes the block again along the global routes. The Makefile falls
 # back to it when the incremental route stops, since a second detailed_route
@@ -184,5 +239,21 @@ write_db $results/6_eco.odb
 
 write_extracted $results/6_eco.spef
 read_extracted $results/6_eco.spef
+
+# ----------------------------------------------------------------------------
+# Setup by Vt swaps
+# ----------------------------------------------------------------------------
+
+# A setup miss that the route leaves (the sl_take_new to CRC paths of the
+# release run lost 28 ps to the whole-block route) is mended without routing.
+set swapped 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_floor} {
+  set swapped [swap_to_slvt [expr {$eco_setup_floor + $eco_setup_margin}]]
+  check_slvt_share
+  check_placement -verbose
+  write_db $results/6_eco.odb
+  read_extracted $results/6_eco.spef
+}
+
 stage_report 6_eco_$round [list "router violations" $violations "route mode" $route_mode \
-  "nets routed again" $changed "nets freed at DRT-1231 pins" $freed "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]
+  "nets routed again" $changed "nets freed at DRT-1231 pins" $freed "cells swapped to SLVT" $swapped "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]
