@@ -132,8 +132,8 @@ $(RESULTS)/6_route.odb: $(STAMPS)/route
 # point (DRT-1231), a second session repeats the round with that pin's net
 # routed again too; when that stops as well, or a route leaves violations,
 # a last session routes the whole block again. A round that changed more than
-# 400 nets routes the whole block in its first session, and setup misses that
-# the route leaves are mended by Vt swaps, which move no wire (flow/eco.tcl).
+# 400 nets routes the whole block in its first session, and a round whose only
+# miss is setup mends it by Vt swaps, which move no wire (flow/eco.tcl).
 ECO_ROUNDS ?= 3
 ECO_ATTEMPTS ?= 2
 

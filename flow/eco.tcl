@@ -95,6 +95,24 @@ if {[hold_and_electrical_met] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >
   exit
 }
 
+# A round whose only miss is setup swaps the failing paths' logic cells to
+# SLVT and routes nothing, so the wires and the extraction stay as they are.
+# (The release run's whole-block route took 28 ps from the sl_take_new to CRC
+# paths.) The database is written without an extraction in this session, which
+# would drop the router's patches.
+if {[hold_and_electrical_met]} {
+  stage_report 6_eco_${round}_start
+  set swapped [swap_to_slvt [expr {$eco_setup_floor + $eco_setup_margin}]]
+  if {$swapped > 0} {
+    check_slvt_share
+    check_placement -verbose
+    write_db $results/6_eco.odb
+    stage_report 6_eco_$round [list "route mode" "none, Vt swaps" "cells swapped to SLVT" $swapped \
+      "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]
+    exit
+  }
+}
+
 # A round runs while anything is missed; ECO_ROUNDS in the Makefile bounds
 # the rounds. (A rule that stopped once a round reduced no miss ended the run
 # of FP-2 with 71 slew misses, which that round's routing had made.)
@@ -240,20 +258,5 @@ write_db $results/6_eco.odb
 write_extracted $results/6_eco.spef
 read_extracted $results/6_eco.spef
 
-# ----------------------------------------------------------------------------
-# Setup by Vt swaps
-# ----------------------------------------------------------------------------
-
-# A setup miss that the route leaves (the sl_take_new to CRC paths of the
-# release run lost 28 ps to the whole-block route) is mended without routing.
-set swapped 0
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_floor} {
-  set swapped [swap_to_slvt [expr {$eco_setup_floor + $eco_setup_margin}]]
-  check_slvt_share
-  check_placement -verbose
-  write_db $results/6_eco.odb
-  read_extracted $results/6_eco.spef
-}
-
 stage_report 6_eco_$round [list "router violations" $violations "route mode" $route_mode \
-  "nets routed again" $changed "nets freed at DRT-1231 pins" $freed "cells swapped to SLVT" $swapped "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]
+  "nets routed again" $changed "nets freed at DRT-1231 pins" $freed "round time (min)" [format %.1f [expr {([clock seconds] - $started) / 60.0}]]]

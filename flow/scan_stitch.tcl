@@ -163,6 +163,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lassign $item inst x y
       set head [linsert $head 0 [list $inst $x $y $scan_second]]
     }
+
+    # The lockup latch follows the last of them, so it must not be a
+    # synchronizer's first stage either.
+    if {[string match $sync_first_stage [[lindex $head end 0] getName]]} {
+      for {set index [expr {[llength $head] - 2}]} {$index >= 0} {incr index -1} {
+        set item [lindex $head $index]
+        if {![string match $sync_first_stage [[lindex $item 0] getName]]} {
+          set head [lreplace $head $index $index]
+          lappend head $item
+          break
+        }
+      }
+      if {[string match $sync_first_stage [[lindex $head end 0] getName]]} {
+        error "scan_stitch: chain $chain can only pass to its lockup latch from a synchronizer's first stage"
+      }
+    }
     set order [concat $head $order]
   }
 
