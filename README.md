@@ -60,46 +60,52 @@ controller keep an excess total, so that two accepted slots were lost and two
 sent twice. txll_retry now holds a negative headroom and decides its credit
 flit with the thresholds that slot_ready used (commits 0aaf422 for the bench
 case, de6863e for the RTL and f8fe007 for the proofs; Interface specification,
-sections 5.2 and 7.2). On the new RTL the bench,
-coverage (100% lines and branches) and the mutant check (29 of 30 and 20 of 20)
-pass, and a trial placement gave setup +7.0 ps at SS where the old RTL gave
--26.0 ps. The new RTL has not been through a full pass: FP-3 signs off the RTL
-of 19c9026, and the next full pass will carry the change.
+sections 5.2 and 7.2). On the new RTL the bench, coverage (100% lines and
+branches) and the mutant check (29 of 30 and 20 of 20) pass.
+
+FP-4 (runs/FP-4.rst), the first full pass on the new RTL and meant as the
+release run, gained 33 ps of setup at placement over FP-3 and ended the ECO with
+setup +15.5 ps and hold +4.7 ps, but its sign-off run ended `SIGNOFF FAIL` in
+routing, drc and lvs (the ECO's Vt swaps were written after an extraction, which
+drops the router's patches), crossings (a scan chain passed from a
+synchronizer's first stage to its lockup latch), rebuilt and record (handoff/
+and runs/signoff.csv still hold FP-3). Commit e8741a5 mends the flow. The next
+full pass starts at placement and was not finished in this session.
 
 Release 1.0 has not been run. `make handoff` builds every view for integration
-(doc/integration.rst, section 13), and handoff/ holds the text views of FP-3
-with their [[rebuilt]] entries in signoff/cxl_txll.toml. Because the RTL has
-changed since, the release needs a full pass on the new RTL, its views committed,
+(doc/integration.rst, section 13), and handoff/ holds the text views of FP-3,
+the last pass signed off, with their [[rebuilt]] entries in
+signoff/cxl_txll.toml. The release needs a full pass on the new RTL that ends
+`SIGNOFF PASS` apart from rebuilt and record, its views and figures committed,
 and then `make signoff` and `signoff run signoff/cxl_txll.toml --release` from a
 clean clone.
 
 Open:
 
-- ECO rounds still route the whole block again (38 minutes in FP-3, after a
-  15-minute incremental route that stops). The router stops with DRT-1231 on an
-  SE pin of an unchanged flop whenever it resumes on a routed block, even with
-  nothing changed (runs/FP-3.rst, section 3); three different attempts failed.
-- In FP-3 the second ECO round, which the flow's 5 ps setup floor asked for at
-  +4.9 ps, was stopped by hand (runs/FP-3.rst, section 3).
-- The RTL change after FP-3 has had no gate-level simulation, equivalence or
-  timing run yet. Its proof that no more slots are accepted than the nine
-  positions hold (`make formal`, formal-sched_*) is bounded at 64 cycles; no
-  unbounded proof was decided. On the old RTL the THRESHOLD route broke the
-  slot_ready rule, but a lost slot at the ports was shown only on the
-  acknowledgment route.
-- Two surviving mutants stay: txll_ring.sv line 173 (an answer one or two core
+- The release run (above).
+- The incremental ECO route stopped on DRT-1231 in three of four sessions of
+  FP-4, as in every session of FP-2 and FP-3; routing again the net of the pin
+  it names led to a stop on another pin. Only a round of 155 changed nets routed
+  clean (16.5 minutes). A round of more than 400 changed nets therefore routes
+  the whole block at once (34 minutes in FP-4).
+- The flow's Vt-swap round and the stitch guard of commit e8741a5 have run only
+  on FP-4's databases, not in a full pass.
+- The proof that no more slots are accepted than the nine positions hold
+  (`make formal`, formal-sched_*) is bounded at 64 cycles; no unbounded proof
+  was decided.
+- One surviving mutant stays: txll_ring.sv line 173 (an answer one or two core
   cycles early, which shows only with a ring period of 4.705 ns or less, while
-  the specification fixes 5 ns) and REPLAY_COUNT bits 11 to 15, which are
-  never read as 1 (bit 15 takes 32,768 replays a link, more than a bench run's
-  time allows). The txll_ring proofs start from the all-zero state and cover
-  txll_ring alone.
+  the specification fixes 5 ns). The txll_ring proofs start from the all-zero
+  state and cover txll_ring alone. REPLAY_COUNT bits 11 to 15 and its saturation
+  are read by a bench run of their own (`make replay-count`), outside the
+  sign-off runs and not run on a netlist.
 - DRC runs on the windows that the sign-off command draws, not the whole die.
 - The SDC sets no clock-path slew limit, so the project has no own per-pin clock
   slew check; the sign-off command's clocks check judges the 60 ps bound.
 - The timing models carry no derate, power or mode shift, the abstract no
   antenna data, and mode shift needs the kit's clock-gate Liberty without its
   enable condition (doc/integration.rst, section 13). The datasheet's figures are
-  those of FP-2 until the release run.
+  those of FP-2; `make datasheet` prints them from a build.
 
 ## Use
 
