@@ -16,10 +16,12 @@ fakeram_256x128 macros along its north edge, about 45,000 standard cells and two
 clocks, core_clk (941 ps) and ring_clk (5 ns). The ports and registers are
 specified in the document cxl_txll interface and the structure in cxl_txll plan.
 
-The figures below come from run FP-2 (RTL of commit 19c9026, floorplan of commit
-fed967c, flow of commit 64860f6), measured either by the sign-off command on its
-final database or by an OpenSTA session on the same database and parasitics. Each
-table names its run. The figures of sections 2 to 12 are printed by ``make
+The figures below come from run FP-3 (RTL of commit 19c9026, floorplan of commit
+fed967c, flow of commit 7d7f56d), the last pass signed off and the one whose views
+handoff/ holds, measured either by the sign-off command on its final database or
+by an OpenSTA session on the same database and parasitics. Each table names its
+run. The RTL has changed since FP-3 in txll_retry only, with the same ports, and
+no pass on the new RTL has been signed off yet. The figures of sections 2 to 12 are printed by ``make
 datasheet`` from a build and the sign-off report of that build.
 
 2. Outline
@@ -31,14 +33,14 @@ following table gives its outline.
 ===========================  ==========================================  ======
 Item                         Value                                       Run
 ===========================  ==========================================  ======
-die                          238.464 x 149.040 um (35,540.7 um2)         FP-2
-core                         234.144 x 142.830 um, (2.160, 4.050) to     FP-2
+die                          238.464 x 149.040 um (35,540.7 um2)         FP-3
+core                         234.144 x 142.830 um, (2.160, 4.050) to     FP-3
                              (236.304, 146.880)
-margin, core to die edge     2.160 um west, east and north, 4.050 south  FP-2
-site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     FP-2
-macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  FP-2
+margin, core to die edge     2.160 um west, east and north, 4.050 south  FP-3
+site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     FP-3
+macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  FP-3
                              y = 62.88 um to the north core edge
-utilization                  55.1% placed, 51.88% at the floorplan       FP-2
+utilization                  55.2% placed, 51.88% at the floorplan       FP-3
 ===========================  ==========================================  ======
 
 The macros sit flush with the north core edge, and the outer ones flush with the
@@ -59,8 +61,8 @@ no pin. The following table gives the two groups.
 ======  =====  ===========================  =======================  ======
 Edge    Pins   Span (x, um)                 Pitch (um)               Run
 ======  =====  ===========================  =======================  ======
-south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   FP-2
-north   119    110.748 to 127.740           0.144                    FP-2
+south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   FP-3
+north   119    110.748 to 127.740           0.144                    FP-3
 ======  =====  ===========================  =======================  ======
 
 The south pins are spread over the core width at a mean pitch of 0.216 um (four or
@@ -102,7 +104,7 @@ east            ring_out_valid, ring_out_data[0] to [47]
 =========
 
 Signals in the block use M2 to M7, and M8 and M9 carry power only. Routed wire
-lies on M2 to M7 (428 mm, most of it on M2 to M4), none on M1, M8 or M9. The
+lies on M2 to M7 (431 mm, most of it on M2 to M4), none on M1, M8 or M9. The
 following table gives the track pitch of each layer in the preferred direction.
 
 =====  ==========  ==========  ===========================================
@@ -142,8 +144,8 @@ supply pins. The following table gives them.
 =====  ======  =====  ==========  ==========  ===========================  ======
 Rail   Layer   Count  Width (um)  Pitch (um)  Position (um)                Run
 =====  ======  =====  ==========  ==========  ===========================  ======
-VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             FP-2
-VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             FP-2
+VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             FP-3
+VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             FP-3
 =====  ======  =====  ==========  ==========  ===========================  ======
 
 The straps are vertical and run from y = 4.041 to 146.889 um. The grid below them
@@ -162,9 +164,9 @@ following table gives it and what remains for the port and chip grid.
 Rail   Block drop           Worst cell              Left for the levels      Run
                                                     above
 =====  ===================  ======================  =======================  ======
-VSS    1.17%, 8.18 mV       clkbuf_leaf_145 at      1.83%, 12.8 mV           FP-2
-       (estimate)           (158.38, 78.03) um
-VDD    1.12%, 7.85 mV       clkbuf_1_1_0 at         1.88%, 13.2 mV           FP-2
+VSS    1.15%, 8.07 mV       _41478_ at              1.85%, 12.9 mV           FP-3
+       (estimate)           (158.44, 78.03) um
+VDD    1.10%, 7.71 mV       clkbuf_1_1_0 at         1.90%, 13.3 mV           FP-3
        (estimate)           (149.58, 72.36) um
 =====  ===================  ======================  =======================  ======
 
@@ -185,7 +187,7 @@ is built from BUFx12 buffers on M4 to M7 and contains one clock gate per link (I
 enable). The SRAM clock pins hang on the register tree (plan section 5.1). The
 ring_clk tree clocks 100 flops and the lockup latch. The constraints assume that a
 BUFx4_ASAP7_75t_L drives every input, the clocks included. The worst clock-pin
-slew is 26.1 ps at TT (limit 60 ps, run FP-2).
+slew is 25.7 ps at TT (limit 60 ps, run FP-3).
 
 6.2 Insertion delay
 -------------------
@@ -200,16 +202,16 @@ columns give the extremes with the block's 5% OCV derate.
 =========  ======  =========  =====================  =========  =========  ======
 Clock      Corner  Mean (ps)  Min to max (ps)        Early min  Late max   Run
 =========  ======  =========  =====================  =========  =========  ======
-core_clk   SS      307.4      291.3 to 343.8         270.6      368.2      FP-2
-core_clk   TT      230.1      216.9 to 260.1         202.1      278.2      FP-2
-core_clk   FF      186.7      174.7 to 213.5         163.1      229.4      FP-2
-ring_clk   SS      89.1       87.7 to 92.2           81.2       98.9       FP-2
-ring_clk   TT      65.1       63.9 to 66.7           59.1       71.8       FP-2
-ring_clk   FF      51.6       50.3 to 53.2           46.6       57.2       FP-2
+core_clk   SS      309.7      293.6 to 345.4         273.5      369.8      FP-3
+core_clk   TT      232.0      218.9 to 261.0         204.3      279.0      FP-3
+core_clk   FF      188.4      176.6 to 213.5         164.9      228.3      FP-3
+ring_clk   SS      89.0       87.7 to 92.4           81.2       99.1       FP-3
+ring_clk   TT      65.1       63.9 to 66.5           59.1       71.5       FP-3
+ring_clk   FF      51.6       50.3 to 53.0           46.6       56.9       FP-3
 =========  ======  =========  =====================  =========  =========  ======
 
 core_clk reaches 9,063 register clock pins and ring_clk 101. The eight SRAM clock
-pins lie at 282.2 to 313.2 ps at SS, 214.0 to 240.1 ps at TT and 174.9 to 198.1 ps
+pins lie at 283.8 to 327.7 ps at SS, 215.2 to 252.8 ps at TT and 176.5 to 209.8 ps
 at FF (estimates, section 11). Mode shift uses the same trees, and the sign-off
 clocks check gives the same means in both modes.
 
@@ -217,10 +219,22 @@ clocks check gives the same means in both modes.
 ==============
 
 Port budgets count from the mean clock arrival at the block's registers, the mean
-of section 6.2. In the handed-off constraints this is a reference pin at the
-register nearest that mean. In run FP-2 these were occupancy[13]$_SDFFE_PP0P_/CLK
-for core_clk and ring_out_data[12]$_SDFF_PN0_/CLK for ring_clk. Every data port is
-registered at the block boundary. The following table gives the time left outside
+of section 6.2. In the handed-off constraints, one set for each corner, this is
+a reference pin at the register nearest that mean, as the following table gives
+for run FP-3.
+
+=========  ======  ===================================================  ======
+Clock      Corner  Reference pin                                        Run
+=========  ======  ===================================================  ======
+core_clk   SS      u_ctx.gen_link[2].slots_q[842]$_DFF_P_/CLK           FP-3
+core_clk   TT      flit_data[242]$_DFF_P_/CLK                           FP-3
+core_clk   FF      u_pack.cx_slots[223]$_DFF_P_/CLK                     FP-3
+ring_clk   SS      u_ring.held_data[1]$_DFFE_PP_/CLK                    FP-3
+ring_clk   TT      u_ring.held_data[0]$_DFFE_PP_/CLK                    FP-3
+ring_clk   FF      u_ring.held_data[0]$_DFFE_PP_/CLK                    FP-3
+=========  ======  ===================================================  ======
+
+Every data port is registered at the block boundary. The following table gives the time left outside
 the block in each mode. Minimum delays are zero.
 
 ================  ==================================  =========  ==========  ======
@@ -249,9 +263,9 @@ clock arrival from the mean, from the sign-off clocks check.
 =======  ======================  =====================  ======
 Corner   core_clk (1,100 regs)   ring_clk (93 regs)     Run
 =======  ======================  =====================  ======
-SS       34.2 ps (max 47.05)     1.6 ps (max 250)       FP-2
-TT       27.9 ps (max 47.05)     1.6 ps (max 250)       FP-2
-FF       26.7 ps (max 47.05)     1.6 ps (max 250)       FP-2
+SS       33.3 ps (max 47.05)     1.4 ps (max 250)       FP-3
+TT       26.7 ps (max 47.05)     1.4 ps (max 250)       FP-3
+FF       22.8 ps (max 47.05)     1.4 ps (max 250)       FP-3
 =======  ======================  =====================  ======
 
 The following table gives the worst slack of the paths from and to each
@@ -262,18 +276,18 @@ parasitics, not from the sign-off command.
 ================  ==========  ==========  ======
 Ports             Setup, SS   Hold, FF    Run
 ================  ==========  ==========  ======
-slot inputs       +18.8 ps    +4.4 ps     FP-2
-slot outputs      +243.4 ps   +59.2 ps    FP-2
-flit_ready        +254.4 ps   +9.7 ps     FP-2
-flit outputs      +261.7 ps   +47.9 ps    FP-2
-rx_event          +76.7 ps    +9.6 ps     FP-2
-ring inputs       +2,008 ps   +9.7 ps     FP-2
-ring outputs      +2,321 ps   +48.0 ps    FP-2
+slot inputs       +16.8 ps    +4.5 ps     FP-3
+slot outputs      +254.1 ps   +60.0 ps    FP-3
+flit_ready        +249.6 ps   +6.2 ps     FP-3
+flit outputs      +269.5 ps   +42.6 ps    FP-3
+rx_event          +59.5 ps    +10.7 ps    FP-3
+ring inputs       +2,011 ps   +10.5 ps    FP-3
+ring outputs      +2,323 ps   +47.3 ps    FP-3
 ================  ==========  ==========  ======
 
 The slot inputs have the least margin, so their outside budget of 424 ps can grow
-by no more than 18.8 ps. The whole block meets setup with +4.5 ps at SS and hold with +1.4 ps
-at FF in the sign-off run.
+by no more than 16.8 ps. The whole block meets setup with +4.9 ps at SS and hold
+with +2.9 ps at FF in the sign-off run.
 
 8. Resets
 =========
@@ -313,15 +327,15 @@ gives the chains.
 =====  =======  ======================  ==================  ========  ======
 Chain  Flops    Clock                   Lockup latch        Inverts   Run
 =====  =======  ======================  ==================  ========  ======
-0      1,146    core_clk                none                no        FP-2
-1      1,146    core_clk                none                no        FP-2
-2      1,146    core_clk                none                no        FP-2
-3      1,145    core_clk                none                yes       FP-2
-4      1,145    100 ring_clk, then      scan_lockup_4       yes       FP-2
+0      1,146    core_clk                none                no        FP-3
+1      1,146    core_clk                none                no        FP-3
+2      1,146    core_clk                none                no        FP-3
+3      1,145    core_clk                none                yes       FP-3
+4      1,145    100 ring_clk, then      scan_lockup_4       yes       FP-3
                 1,045 core_clk          (DLLx1, ring_clk)
-5      1,145    core_clk                none                yes       FP-2
-6      1,145    core_clk                none                yes       FP-2
-7      1,145    core_clk                none                yes       FP-2
+5      1,145    core_clk                none                yes       FP-3
+6      1,145    core_clk                none                yes       FP-3
+7      1,145    core_clk                none                yes       FP-3
 =====  =======  ======================  ==================  ========  ======
 
 The 9,163 flops are stitched by placement, so the order within a chain changes
@@ -330,7 +344,7 @@ ring_clk is low and passes chain 4 from its ring_clk flops to its core_clk flops
 scan_en is also the test enable of the clock gates and must stay high for the
 whole shift. It enters on the north edge and reaches its 9,167 enable pins through
 a buffer tree of six levels that follows the chains (Plan, section 5.3), so that
-its slew stays far below the library's limit at 100 MHz. Scan shift was simulated through all eight chains on the FP-2
+its slew stays far below the library's limit at 100 MHz. Scan shift was simulated through all eight chains on the FP-3
 netlist.
 
 10. flit_ready
@@ -370,11 +384,11 @@ power is left out. The following table gives it by group.
 =======================  ==========  ======
 Group                    Power (mW)  Run
 =======================  ==========  ======
-SRAM macros (estimate)   47.9        FP-2
-sequential               11.1        FP-2
-combinational            10.9        FP-2
-clock tree               7.7         FP-2
-total (estimate)         77.7        FP-2
+SRAM macros (estimate)   47.9        FP-3
+sequential               11.1        FP-3
+combinational            10.9        FP-3
+clock tree               7.7         FP-3
+total (estimate)         77.6        FP-3
 =======================  ==========  ======
 
 Leakage is 1.1 mW of the total. Sixteen copies draw about 1.24 W on this
