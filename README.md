@@ -69,8 +69,12 @@ setup +15.5 ps and hold +4.7 ps, but its sign-off run ended `SIGNOFF FAIL` in
 routing, drc and lvs (the ECO's Vt swaps were written after an extraction, which
 drops the router's patches), crossings (a scan chain passed from a
 synchronizer's first stage to its lockup latch), rebuilt and record (handoff/
-and runs/signoff.csv still hold FP-3). Commit e8741a5 mends the flow. The next
-full pass starts at placement and was not finished in this session.
+and runs/signoff.csv still hold FP-3). Commit e8741a5 mends the flow. FP-5, the
+pass with those fixes, ran in the same clone from placement on: the stitch no
+longer passes from the synchronizer to the lockup latch, routing ended with
+setup -13.0 ps and hold -13.4 ps, and the first ECO round (652 hold buffers,
+2,611 changed nets, whole-block route) was still running when this record was
+written, so FP-5 has no sign-off run and no record of its own yet.
 
 Release 1.0 has not been run. `make handoff` builds every view for integration
 (doc/integration.rst, section 13), and handoff/ holds the text views of FP-3,
