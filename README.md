@@ -70,11 +70,16 @@ routing, drc and lvs (the ECO's Vt swaps were written after an extraction, which
 drops the router's patches), crossings (a scan chain passed from a
 synchronizer's first stage to its lockup latch), rebuilt and record (handoff/
 and runs/signoff.csv still hold FP-3). Commit e8741a5 mends the flow. FP-5, the
-pass with those fixes, ran in the same clone from placement on: the stitch no
-longer passes from the synchronizer to the lockup latch, routing ended with
-setup -13.0 ps and hold -13.4 ps, and the first ECO round (652 hold buffers,
-2,611 changed nets, whole-block route) was still running when this record was
-written, so FP-5 has no sign-off run and no record of its own yet.
+pass with those fixes, ran in the same clone from placement on. The stitch no
+longer passes from the synchronizer to the lockup latch. Routing ended with
+setup -13.0 ps and hold -13.4 ps, ECO round 1 (652 hold buffers, whole-block
+route) with -9.4 ps and +4.6 ps, and round 2 swapped 152 cells to SLVT in
+0.9 minutes, which left setup +15.6 ps and hold +4.6 ps (flow figures). A whole
+sign-off run on its final database, started by hand beside `make signoff`,
+had passed crossings, lvs, routing, slack, clocks, electrical, gatesim, bench,
+coverage, power and the other checks it had reached, and failed rebuilt as
+expected (handoff/ holds FP-3), when this record was written; drc, ir, mutants,
+goals and record had not ended. FP-5 has no record of its own yet.
 
 Release 1.0 has not been run. `make handoff` builds every view for integration
 (doc/integration.rst, section 13), and handoff/ holds the text views of FP-3,
