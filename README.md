@@ -75,11 +75,14 @@ longer passes from the synchronizer to the lockup latch. Routing ended with
 setup -13.0 ps and hold -13.4 ps, ECO round 1 (652 hold buffers, whole-block
 route) with -9.4 ps and +4.6 ps, and round 2 swapped 152 cells to SLVT in
 0.9 minutes, which left setup +15.6 ps and hold +4.6 ps (flow figures). A whole
-sign-off run on its final database, started by hand beside `make signoff`,
-had passed crossings, lvs, routing, slack, clocks, electrical, gatesim, bench,
-coverage, power and the other checks it had reached, and failed rebuilt as
-expected (handoff/ holds FP-3), when this record was written; drc, ir, mutants,
-goals and record had not ended. FP-5 has no record of its own yet.
+sign-off run on its final database (`signoff run signoff/cxl_txll.toml -D
+results=build/cxl_txll`, started by hand beside `make signoff`) ended
+`SIGNOFF FAIL cxl_txll (not signed off): 28 passed; failed: rebuilt, record`,
+with setup +15.6 ps and hold +4.6 ps. Both failures are the expected ones:
+handoff/ and runs/signoff.csv still hold FP-3 (cell area 7,199.1 against
+7,055.5 um2). The release therefore needs only FP-5's views and figures
+committed, then `make signoff` and `--release` from a clean clone. FP-5 has no
+record of its own yet, and its own checks had not ended.
 
 Release 1.0 has not been run. `make handoff` builds every view for integration
 (doc/integration.rst, section 13), and handoff/ holds the text views of FP-3,
