@@ -61,10 +61,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists corner] || $corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading this file"
 }
-set core_late   [dict get {ss 334.72 tt 250.77 ff 203.68} $corner]
-set core_early  [dict get {ss 291.75 tt 218.09 ff 176.65} $corner]
-set ring_late   [dict get {ss 95.73 tt 70.03 ff 55.42} $corner]
-set ring_early  [dict get {ss 82.33 tt 60.19 ff 47.74} $corner]
+set core_late   [dict get {ss 323.13 tt 242.94 ff 197.57} $corner]
+set core_early  [dict get {ss 281.17 tt 211.52 ff 172.36} $corner]
+set ring_late   [dict get {ss 95.44 tt 69.91 ff 55.37} $corner]
+set ring_early  [dict get {ss 82.13 tt 60.07 ff 47.68} $corner]
 set core_half    [expr {0.5 * $core_period}]
 set ring_half    [expr {0.5 * $ring_period}]
 

@@ -84,17 +84,22 @@ handoff/ and runs/signoff.csv still hold FP-3 (cell area 7,199.1 against
 committed, then `make signoff` and `--release` from a clean clone. FP-5 has no
 record of its own yet, and its own checks had not ended.
 
-Release 1.0 has not been run. `make handoff` builds every view for integration
-(doc/integration.rst, section 13), and handoff/ holds the text views of FP-3,
-the last pass signed off, with their [[rebuilt]] entries in
-signoff/cxl_txll.toml. The release needs a full pass on the new RTL that ends
-`SIGNOFF PASS` apart from rebuilt and record, its views and figures committed,
-and then `make signoff` and `signoff run signoff/cxl_txll.toml --release` from a
-clean clone.
+FP-5's views then went into handoff/ and a second whole run on its build with
+`--record` wrote runs/signoff.csv; it ended `SIGNOFF PASS cxl_txll: 29 passed;
+not applicable: frozen, antenna, levels, faults, record`, with rebuilt 7 of 7,
+and the project's own checks of `make signoff` passed, the timing models within
+2.4 ps of the block (runs/FP-5.rst).
+
+Release 1.0 is the next step: `make signoff` and `signoff run
+signoff/cxl_txll.toml --release` from a clean clone of the commit that holds
+FP-5's views (handoff/) and figures (runs/signoff.csv). `make handoff` builds
+every view for integration (doc/integration.rst, section 13).
 
 Open:
 
 - The release run (above).
+- FP-5 did not start from an empty build folder (synthesis, floorplan and power
+  grid came from FP-4); the release run does.
 - The incremental ECO route stopped on DRT-1231 in three of four sessions of
   FP-4, as in every session of FP-2 and FP-3; routing again the net of the pin
   it names led to a stop on another pin. Only a round of 155 changed nets routed
