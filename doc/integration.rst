@@ -16,13 +16,11 @@ fakeram_256x128 macros along its north edge, about 45,000 standard cells and two
 clocks, core_clk (941 ps) and ring_clk (5 ns). The ports and registers are
 specified in the document cxl_txll interface and the structure in cxl_txll plan.
 
-The figures below come from run FP-3 (RTL of commit 19c9026, floorplan of commit
-fed967c, flow of commit 7d7f56d), the last pass signed off and the one whose views
-handoff/ holds, measured either by the sign-off command on its final database or
-by an OpenSTA session on the same database and parasitics. Each table names its
-run. The RTL has changed since FP-3 in txll_retry only, with the same ports, and
-no pass on the new RTL has been signed off yet. The figures of sections 2 to 12 are printed by ``make
-datasheet`` from a build and the sign-off report of that build.
+The figures below come from run FP-5 (runs/FP-5.rst: RTL, floorplan and flow of
+commit e8741a5), whose views handoff/ holds, measured either by the sign-off
+command on its final database or by an OpenSTA session on the same database and
+parasitics. Each table names its run. The figures of sections 2 to 12 are printed
+by ``make datasheet`` from a build and the sign-off report of that build.
 
 2. Outline
 ==========
@@ -33,14 +31,14 @@ following table gives its outline.
 ===========================  ==========================================  ======
 Item                         Value                                       Run
 ===========================  ==========================================  ======
-die                          238.464 x 149.040 um (35,540.7 um2)         FP-3
-core                         234.144 x 142.830 um, (2.160, 4.050) to     FP-3
+die                          238.464 x 149.040 um (35,540.7 um2)         FP-5
+core                         234.144 x 142.830 um, (2.160, 4.050) to     FP-5
                              (236.304, 146.880)
-margin, core to die edge     2.160 um west, east and north, 4.050 south  FP-3
-site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     FP-3
-macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  FP-3
+margin, core to die edge     2.160 um west, east and north, 4.050 south  FP-5
+site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     FP-5
+macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  FP-5
                              y = 62.88 um to the north core edge
-utilization                  55.2% placed, 51.88% at the floorplan       FP-3
+utilization                  55.6% placed, 51.96% at the floorplan       FP-5
 ===========================  ==========================================  ======
 
 The macros sit flush with the north core edge, and the outer ones flush with the
@@ -61,8 +59,8 @@ no pin. The following table gives the two groups.
 ======  =====  ===========================  =======================  ======
 Edge    Pins   Span (x, um)                 Pitch (um)               Run
 ======  =====  ===========================  =======================  ======
-south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   FP-3
-north   119    110.748 to 127.740           0.144                    FP-3
+south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   FP-5
+north   119    110.748 to 127.740           0.144                    FP-5
 ======  =====  ===========================  =======================  ======
 
 The south pins are spread over the core width at a mean pitch of 0.216 um (four or
@@ -104,7 +102,7 @@ east            ring_out_valid, ring_out_data[0] to [47]
 =========
 
 Signals in the block use M2 to M7, and M8 and M9 carry power only. Routed wire
-lies on M2 to M7 (431 mm, most of it on M2 to M4), none on M1, M8 or M9. The
+lies on M2 to M7 (436 mm, most of it on M2 to M4), none on M1, M8 or M9. The
 following table gives the track pitch of each layer in the preferred direction.
 
 =====  ==========  ==========  ===========================================
@@ -144,8 +142,8 @@ supply pins. The following table gives them.
 =====  ======  =====  ==========  ==========  ===========================  ======
 Rail   Layer   Count  Width (um)  Pitch (um)  Position (um)                Run
 =====  ======  =====  ==========  ==========  ===========================  ======
-VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             FP-3
-VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             FP-3
+VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             FP-5
+VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             FP-5
 =====  ======  =====  ==========  ==========  ===========================  ======
 
 The straps are vertical and run from y = 4.041 to 146.889 um. The grid below them
@@ -160,15 +158,15 @@ share is its drop from its M9 pins to any cell, measured by the sign-off ir chec
 on the workload's activity with ideal supplies on all 22 strap shapes. The
 following table gives it and what remains for the port and chip grid.
 
-=====  ===================  ======================  =======================  ======
-Rail   Block drop           Worst cell              Left for the levels      Run
-                                                    above
-=====  ===================  ======================  =======================  ======
-VSS    1.15%, 8.07 mV       _41478_ at              1.85%, 12.9 mV           FP-3
-       (estimate)           (158.44, 78.03) um
-VDD    1.10%, 7.71 mV       clkbuf_1_1_0 at         1.90%, 13.3 mV           FP-3
-       (estimate)           (149.58, 72.36) um
-=====  ===================  ======================  =======================  ======
+=====  ===================  =============================  ===================  ======
+Rail   Block drop           Worst cell                     Left for the levels  Run
+                                                           above
+=====  ===================  =============================  ===================  ======
+VSS    1.01%, 7.06 mV       clkbuf_leaf_152_core_clk_regs  1.99%, 13.9 mV       FP-5
+       (estimate)           at (158.17, 81.81) um
+VDD    1.23%, 8.61 mV       read_data[319]$_DFF_P_         1.77%, 12.4 mV       FP-5
+       (estimate)           at (149.93, 79.38) um
+=====  ===================  =============================  ===================  ======
 
 The figures hold only if the port grid feeds every one of the 22 straps. Both
 figures are estimates because the SRAM power rests on its typical-only view and
@@ -187,7 +185,7 @@ is built from BUFx12 buffers on M4 to M7 and contains one clock gate per link (I
 enable). The SRAM clock pins hang on the register tree (plan section 5.1). The
 ring_clk tree clocks 100 flops and the lockup latch. The constraints assume that a
 BUFx4_ASAP7_75t_L drives every input, the clocks included. The worst clock-pin
-slew is 25.7 ps at TT (limit 60 ps, run FP-3).
+slew is 19.6 ps at TT (limit 60 ps, run FP-5).
 
 6.2 Insertion delay
 -------------------
@@ -202,16 +200,16 @@ columns give the extremes with the block's 5% OCV derate.
 =========  ======  =========  =====================  =========  =========  ======
 Clock      Corner  Mean (ps)  Min to max (ps)        Early min  Late max   Run
 =========  ======  =========  =====================  =========  =========  ======
-core_clk   SS      309.7      293.6 to 345.4         273.5      369.8      FP-3
-core_clk   TT      232.0      218.9 to 261.0         204.3      279.0      FP-3
-core_clk   FF      188.4      176.6 to 213.5         164.9      228.3      FP-3
-ring_clk   SS      89.0       87.7 to 92.4           81.2       99.1       FP-3
-ring_clk   TT      65.1       63.9 to 66.5           59.1       71.5       FP-3
-ring_clk   FF      51.6       50.3 to 53.0           46.6       56.9       FP-3
+core_clk   SS      303.1      281.6 to 319.6         262.6      342.2      FP-5
+core_clk   TT      227.6      208.9 to 244.3         195.0      261.5      FP-5
+core_clk   FF      185.2      168.0 to 202.2         156.7      216.5      FP-5
+ring_clk   SS      88.8       87.4 to 91.8           80.9       98.4       FP-5
+ring_clk   TT      65.0       63.5 to 66.5           58.8       71.6       FP-5
+ring_clk   FF      51.5       50.0 to 53.2           46.4       57.2       FP-5
 =========  ======  =========  =====================  =========  =========  ======
 
-core_clk reaches 9,063 register clock pins and ring_clk 101. The eight SRAM clock
-pins lie at 283.8 to 327.7 ps at SS, 215.2 to 252.8 ps at TT and 176.5 to 209.8 ps
+core_clk reaches 9,083 register clock pins and ring_clk 101. The eight SRAM clock
+pins lie at 275.7 to 337.1 ps at SS, 207.5 to 263.2 ps at TT and 168.8 to 220.6 ps
 at FF (estimates, section 11). Mode shift uses the same trees, and the sign-off
 clocks check gives the same means in both modes.
 
@@ -221,17 +219,17 @@ clocks check gives the same means in both modes.
 Port budgets count from the mean clock arrival at the block's registers, the mean
 of section 6.2. In the handed-off constraints, one set for each corner, this is
 a reference pin at the register nearest that mean, as the following table gives
-for run FP-3.
+for run FP-5.
 
 =========  ======  ===================================================  ======
 Clock      Corner  Reference pin                                        Run
 =========  ======  ===================================================  ======
-core_clk   SS      u_ctx.gen_link[2].slots_q[842]$_DFF_P_/CLK           FP-3
-core_clk   TT      flit_data[242]$_DFF_P_/CLK                           FP-3
-core_clk   FF      u_pack.cx_slots[223]$_DFF_P_/CLK                     FP-3
-ring_clk   SS      u_ring.held_data[1]$_DFFE_PP_/CLK                    FP-3
-ring_clk   TT      u_ring.held_data[0]$_DFFE_PP_/CLK                    FP-3
-ring_clk   FF      u_ring.held_data[0]$_DFFE_PP_/CLK                    FP-3
+core_clk   SS      u_out.rd_flit[72]$_DFF_P_/CLK                        FP-5
+core_clk   TT      u_pack.pk_beat[40]$_DFF_P_/CLK                       FP-5
+core_clk   FF      u_ctx.gen_link[2].slots_q[791]$_DFF_P_/CLK           FP-5
+ring_clk   SS      u_ring.held_data[6]$_DFFE_PP_/CLK                    FP-5
+ring_clk   TT      ring_out_data[38]$_SDFF_PN0_/CLK                     FP-5
+ring_clk   FF      u_ring.held_address[2]$_DFFE_PP_/CLK                 FP-5
 =========  ======  ===================================================  ======
 
 Every data port is registered at the block boundary. The following table gives the time left outside
@@ -263,9 +261,9 @@ clock arrival from the mean, from the sign-off clocks check.
 =======  ======================  =====================  ======
 Corner   core_clk (1,100 regs)   ring_clk (93 regs)     Run
 =======  ======================  =====================  ======
-SS       33.3 ps (max 47.05)     1.4 ps (max 250)       FP-3
-TT       26.7 ps (max 47.05)     1.4 ps (max 250)       FP-3
-FF       22.8 ps (max 47.05)     1.4 ps (max 250)       FP-3
+SS       15.8 ps (max 47.05)     1.4 ps (max 250)       FP-5
+TT       16.0 ps (max 47.05)     1.5 ps (max 250)       FP-5
+FF       16.2 ps (max 47.05)     1.7 ps (max 250)       FP-5
 =======  ======================  =====================  ======
 
 The following table gives the worst slack of the paths from and to each
@@ -276,18 +274,18 @@ parasitics, not from the sign-off command.
 ================  ==========  ==========  ======
 Ports             Setup, SS   Hold, FF    Run
 ================  ==========  ==========  ======
-slot inputs       +16.8 ps    +4.5 ps     FP-3
-slot outputs      +254.1 ps   +60.0 ps    FP-3
-flit_ready        +249.6 ps   +6.2 ps     FP-3
-flit outputs      +269.5 ps   +42.6 ps    FP-3
-rx_event          +59.5 ps    +10.7 ps    FP-3
-ring inputs       +2,011 ps   +10.5 ps    FP-3
-ring outputs      +2,323 ps   +47.3 ps    FP-3
+slot inputs       +62.8 ps    +6.9 ps     FP-5
+slot outputs      +265.8 ps   +77.4 ps    FP-5
+flit_ready        +186.0 ps   +11.5 ps    FP-5
+flit outputs      +293.1 ps   +46.4 ps    FP-5
+rx_event          +82.7 ps    +11.6 ps    FP-5
+ring inputs       +1,968 ps   +11.0 ps    FP-5
+ring outputs      +2,326 ps   +46.8 ps    FP-5
 ================  ==========  ==========  ======
 
-The slot inputs have the least margin, so their outside budget of 424 ps can grow
-by no more than 16.8 ps. The whole block meets setup with +4.9 ps at SS and hold
-with +2.9 ps at FF in the sign-off run.
+The slot inputs have the least setup margin, so their outside budget of 424 ps
+can grow by no more than 62.8 ps. The whole block meets setup with +15.6 ps at SS
+and hold with +4.6 ps at FF in the sign-off run.
 
 8. Resets
 =========
@@ -327,24 +325,24 @@ gives the chains.
 =====  =======  ======================  ==================  ========  ======
 Chain  Flops    Clock                   Lockup latch        Inverts   Run
 =====  =======  ======================  ==================  ========  ======
-0      1,146    core_clk                none                no        FP-3
-1      1,146    core_clk                none                no        FP-3
-2      1,146    core_clk                none                no        FP-3
-3      1,145    core_clk                none                yes       FP-3
-4      1,145    100 ring_clk, then      scan_lockup_4       yes       FP-3
-                1,045 core_clk          (DLLx1, ring_clk)
-5      1,145    core_clk                none                yes       FP-3
-6      1,145    core_clk                none                yes       FP-3
-7      1,145    core_clk                none                yes       FP-3
+0      1,148    core_clk                none                no        FP-5
+1      1,148    core_clk                none                no        FP-5
+2      1,148    core_clk                none                no        FP-5
+3      1,148    core_clk                none                no        FP-5
+4      1,148    100 ring_clk, then      scan_lockup_4       no        FP-5
+                1,048 core_clk          (DLLx1, ring_clk)
+5      1,148    core_clk                none                no        FP-5
+6      1,148    core_clk                none                no        FP-5
+7      1,147    core_clk                none                yes       FP-5
 =====  =======  ======================  ==================  ========  ======
 
-The 9,163 flops are stitched by placement, so the order within a chain changes
+The 9,183 flops are stitched by placement, so the order within a chain changes
 with each layout and is given by the netlist. The lockup latch is open while
 ring_clk is low and passes chain 4 from its ring_clk flops to its core_clk flops.
 scan_en is also the test enable of the clock gates and must stay high for the
-whole shift. It enters on the north edge and reaches its 9,167 enable pins through
+whole shift. It enters on the north edge and reaches its 9,187 enable pins through
 a buffer tree of six levels that follows the chains (Plan, section 5.3), so that
-its slew stays far below the library's limit at 100 MHz. Scan shift was simulated through all eight chains on the FP-3
+its slew stays far below the library's limit at 100 MHz. Scan shift was simulated through all eight chains on the FP-5
 netlist.
 
 10. flit_ready
@@ -384,14 +382,14 @@ power is left out. The following table gives it by group.
 =======================  ==========  ======
 Group                    Power (mW)  Run
 =======================  ==========  ======
-SRAM macros (estimate)   47.9        FP-3
-sequential               11.1        FP-3
-combinational            10.9        FP-3
-clock tree               7.7         FP-3
-total (estimate)         77.6        FP-3
+SRAM macros (estimate)   47.9        FP-5
+sequential               11.1        FP-5
+combinational            11.2        FP-5
+clock tree               7.8         FP-5
+total (estimate)         78.1        FP-5
 =======================  ==========  ======
 
-Leakage is 1.1 mW of the total. Sixteen copies draw about 1.24 W on this
+Leakage is 1.1 mW of the total. Sixteen copies draw about 1.25 W on this
 workload.
 
 13. Views
