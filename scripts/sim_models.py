@@ -52,7 +52,7 @@ def build(folder, netlist=None):
         for source in sources:
             text = open(os.path.join(KIT_MODELS, source)).read()
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
-            text = re.sub(r"\baltos_", f"altos_{flavour.lower()}_", text)
+            text = re.sub(r"(\b|_udp_def_)altos_", rf"\1altos_{flavour.lower()}_", text)
             if "_SEQ_" in source:
                 text = re.sub(r"^(\s*buf\s*)\((Q|QN),", rf"\1{OUTPUT_DELAY} (\2,", text, flags=re.M)
             for module in own_modules:
