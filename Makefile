@@ -26,7 +26,8 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
-        check-model test-handoff scan-enable datasheet test-datasheet replay-count test-replay-count
+        check-model test-handoff scan-enable datasheet test-datasheet replay-count test-replay-count \
+        replay-count-netlist test-replay-count-netlist
 .DELETE_ON_ERROR:
 
 all: place
@@ -446,6 +447,23 @@ test-replay-count:
 	sed -i -f tests/cases/replay_count_wrap.sed $(TESTS)/replay_count_wrap/rtl/txll_csr.sv
 	! cmp -s rtl/txll_csr.sv $(TESTS)/replay_count_wrap/rtl/txll_csr.sv
 	$(call expect_failure,replay_count_wrap,RTL_ROOT=$(TESTS)/replay_count_wrap TB_BUILD=$(TESTS)/replay_count_wrap/tb $(REPLAY_COUNT_RUN),ERROR.*REPLAY_COUNT)
+
+# The same run on a gate-level netlist, the final one unless SIM_NETLIST is
+# given, with the kit's cell models. The flat netlist keeps the bench's view,
+# since the bench reaches the block through its ports alone.
+REPLAY_NETLIST      := $(if $(filter command line environment,$(origin SIM_NETLIST)),$(SIM_NETLIST),$(RESULTS)/6_final.v)
+REPLAY_NETLIST_NAME := $(basename $(notdir $(REPLAY_NETLIST)))
+
+replay-count-netlist: $(REPLAY_NETLIST)
+	TB_BUILD=$(CHECKS)/replay_count_$(REPLAY_NETLIST_NAME) TB_NETLIST=$(REPLAY_NETLIST) $(REPLAY_COUNT_RUN)
+
+# A copy of the netlist with the flop of REPLAY_COUNT[0] bit 13 tied
+test-replay-count-netlist: $(REPLAY_NETLIST)
+	@mkdir -p $(TESTS)/replay_count_netlist_bit13
+	sed -f tests/cases/replay_count_netlist_bit13.sed $(REPLAY_NETLIST) > $(TESTS)/replay_count_netlist_bit13/netlist.v
+	! cmp -s $(REPLAY_NETLIST) $(TESTS)/replay_count_netlist_bit13/netlist.v
+	$(call expect_failure,replay_count_netlist_bit13,TB_NETLIST=$(TESTS)/replay_count_netlist_bit13/netlist.v \
+	  TB_BUILD=$(TESTS)/replay_count_netlist_bit13/tb $(REPLAY_COUNT_RUN),ERROR.*REPLAY_COUNT)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
