@@ -115,7 +115,10 @@ Open:
   the specification fixes 5 ns). The txll_ring proofs start from the all-zero
   state and cover txll_ring alone. REPLAY_COUNT bits 11 to 15 and its saturation
   are read by a bench run of their own (`make replay-count`), outside the
-  sign-off runs and not run on a netlist.
+  sign-off runs. The same run passed on the final netlist of FP-5
+  (`make replay-count-netlist`, Verilator with the kit's cell models): 262,190
+  replays in 801,513 cycles, as on the RTL, in 47 minutes on one core after a
+  9-minute build. It is in neither CI nor sign-off.
 - DRC runs on the windows that the sign-off command draws, not the whole die.
 - The SDC sets no clock-path slew limit, so the project has no own per-pin clock
   slew check; the sign-off command's clocks check judges the 60 ps bound.
@@ -140,6 +143,7 @@ of its inputs changes.
 | `make check-model` | the Liberty models against the block at SS and FF, by interface (part of `make signoff`); `make test-handoff` shows it and the pin-order check failing on bad inputs |
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
 | `make replay-count` | the bench run `+test=replays` on the RTL, outside the sign-off runs: about 262,000 replays, each link's REPLAY_COUNT read with every bit set and clear, saturated at FFFFh and cleared (in CI); `make test-replay-count` shows it failing on copies of the RTL with bit 13 stuck at 0 and with a counter that wraps |
+| `make replay-count-netlist` | the same run on a gate-level netlist (`SIM_NETLIST`, the final one by default) with the kit's cell models, outside CI and sign-off: a 9-minute build and 47 minutes on one core for FP-5; `make test-replay-count-netlist` shows it failing on a copy of the netlist with the flop of REPLAY_COUNT[0] bit 13 tied |
 | `make formal` | proofs that surviving txll_ring mutants change no output, and the bound on held slots of txll_sched (in CI), each with a run that must find a difference |
 | `make scan-enable` | per-net figures and a picture of the scan_en tree on the routed and final block (installs matplotlib from PyPI if missing) |
 | `make model` | the Murphi models of the retry protocol (outside CI; installs Debian's rumur) |
