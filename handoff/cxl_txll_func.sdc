@@ -60,10 +60,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists corner] || $corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading this file"
 }
-set core_late   [dict get {ss 325.80 tt 243.05 ff 197.73} $corner]
-set core_early  [dict get {ss 279.58 tt 211.53 ff 172.24} $corner]
-set ring_late   [dict get {ss 95.46 tt 69.88 ff 55.37} $corner]
-set ring_early  [dict get {ss 82.14 tt 60.14 ff 47.68} $corner]
+set core_late   [dict get {ss 324.31 tt 243.03 ff 198.77} $corner]
+set core_early  [dict get {ss 281.89 tt 212.12 ff 171.64} $corner]
+set ring_late   [dict get {ss 95.44 tt 69.91 ff 55.37} $corner]
+set ring_early  [dict get {ss 82.13 tt 60.07 ff 47.68} $corner]
 set core_half    [expr {0.5 * $core_period}]
 set ring_half    [expr {0.5 * $ring_period}]
 

@@ -61,10 +61,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists corner] || $corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading this file"
 }
-set core_late   [dict get {ss 322.94 tt 243.18 ff 197.85} $corner]
-set core_early  [dict get {ss 281.08 tt 211.24 ff 172.06} $corner]
-set ring_late   [dict get {ss 95.46 tt 69.88 ff 55.37} $corner]
-set ring_early  [dict get {ss 82.14 tt 60.14 ff 47.68} $corner]
+set core_late   [dict get {ss 323.13 tt 242.94 ff 197.57} $corner]
+set core_early  [dict get {ss 281.17 tt 211.52 ff 172.36} $corner]
+set ring_late   [dict get {ss 95.44 tt 69.91 ff 55.37} $corner]
+set ring_early  [dict get {ss 82.13 tt 60.07 ff 47.68} $corner]
 set core_half    [expr {0.5 * $core_period}]
 set ring_half    [expr {0.5 * $ring_period}]
 
