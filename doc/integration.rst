@@ -16,7 +16,8 @@ fakeram_256x128 macros along its north edge, about 45,000 standard cells and two
 clocks, core_clk (941 ps) and ring_clk (5 ns). The ports and registers are
 specified in the document cxl_txll interface and the structure in cxl_txll plan.
 
-The figures below come from run FP-5 (runs/FP-5.rst: RTL, floorplan and flow of
+The figures below come from run REL-1, the release run of release 1.0
+(runs/REL-1.rst: commit 56c40db, with the RTL of commit de6863e and the flow of
 commit e8741a5), whose views handoff/ holds, measured either by the sign-off
 command on its final database or by an OpenSTA session on the same database and
 parasitics. Each table names its run. The figures of sections 2 to 12 are printed
@@ -31,14 +32,14 @@ following table gives its outline.
 ===========================  ==========================================  ======
 Item                         Value                                       Run
 ===========================  ==========================================  ======
-die                          238.464 x 149.040 um (35,540.7 um2)         FP-5
-core                         234.144 x 142.830 um, (2.160, 4.050) to     FP-5
+die                          238.464 x 149.040 um (35,540.7 um2)         REL-1
+core                         234.144 x 142.830 um, (2.160, 4.050) to     REL-1
                              (236.304, 146.880)
-margin, core to die edge     2.160 um west, east and north, 4.050 south  FP-5
-site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     FP-5
-macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  FP-5
+margin, core to die edge     2.160 um west, east and north, 4.050 south  REL-1
+site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     REL-1
+macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  REL-1
                              y = 62.88 um to the north core edge
-utilization                  55.6% placed, 51.96% at the floorplan       FP-5
+utilization                  55.6% placed, 51.96% at the floorplan       REL-1
 ===========================  ==========================================  ======
 
 The macros sit flush with the north core edge, and the outer ones flush with the
@@ -59,8 +60,8 @@ no pin. The following table gives the two groups.
 ======  =====  ===========================  =======================  ======
 Edge    Pins   Span (x, um)                 Pitch (um)               Run
 ======  =====  ===========================  =======================  ======
-south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   FP-5
-north   119    110.748 to 127.740           0.144                    FP-5
+south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   REL-1
+north   119    110.748 to 127.740           0.144                    REL-1
 ======  =====  ===========================  =======================  ======
 
 The south pins are spread over the core width at a mean pitch of 0.216 um (four or
@@ -142,8 +143,8 @@ supply pins. The following table gives them.
 =====  ======  =====  ==========  ==========  ===========================  ======
 Rail   Layer   Count  Width (um)  Pitch (um)  Position (um)                Run
 =====  ======  =====  ==========  ==========  ===========================  ======
-VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             FP-5
-VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             FP-5
+VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             REL-1
+VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             REL-1
 =====  ======  =====  ==========  ==========  ===========================  ======
 
 The straps are vertical and run from y = 4.041 to 146.889 um. The grid below them
@@ -162,9 +163,9 @@ following table gives it and what remains for the port and chip grid.
 Rail   Block drop           Worst cell                     Left for the levels  Run
                                                            above
 =====  ===================  =============================  ===================  ======
-VSS    1.01%, 7.06 mV       clkbuf_leaf_152_core_clk_regs  1.99%, 13.9 mV       FP-5
+VSS    1.01%, 7.06 mV       clkbuf_leaf_152_core_clk_regs  1.99%, 13.9 mV       REL-1
        (estimate)           at (158.17, 81.81) um
-VDD    1.23%, 8.61 mV       read_data[319]$_DFF_P_         1.77%, 12.4 mV       FP-5
+VDD    1.23%, 8.61 mV       read_data[319]$_DFF_P_         1.77%, 12.4 mV       REL-1
        (estimate)           at (149.93, 79.38) um
 =====  ===================  =============================  ===================  ======
 
@@ -185,7 +186,7 @@ is built from BUFx12 buffers on M4 to M7 and contains one clock gate per link (I
 enable). The SRAM clock pins hang on the register tree (plan section 5.1). The
 ring_clk tree clocks 100 flops and the lockup latch. The constraints assume that a
 BUFx4_ASAP7_75t_L drives every input, the clocks included. The worst clock-pin
-slew is 19.6 ps at TT (limit 60 ps, run FP-5).
+slew is 19.6 ps at TT (limit 60 ps, run REL-1).
 
 6.2 Insertion delay
 -------------------
@@ -200,12 +201,12 @@ columns give the extremes with the block's 5% OCV derate.
 =========  ======  =========  =====================  =========  =========  ======
 Clock      Corner  Mean (ps)  Min to max (ps)        Early min  Late max   Run
 =========  ======  =========  =====================  =========  =========  ======
-core_clk   SS      303.1      281.6 to 319.6         262.6      342.2      FP-5
-core_clk   TT      227.6      208.9 to 244.3         195.0      261.5      FP-5
-core_clk   FF      185.2      168.0 to 202.2         156.7      216.5      FP-5
-ring_clk   SS      88.8       87.4 to 91.8           80.9       98.4       FP-5
-ring_clk   TT      65.0       63.5 to 66.5           58.8       71.6       FP-5
-ring_clk   FF      51.5       50.0 to 53.2           46.4       57.2       FP-5
+core_clk   SS      303.1      281.6 to 319.6         262.6      342.2      REL-1
+core_clk   TT      227.6      208.9 to 244.3         195.0      261.5      REL-1
+core_clk   FF      185.2      168.0 to 202.2         156.7      216.5      REL-1
+ring_clk   SS      88.8       87.4 to 91.8           80.9       98.4       REL-1
+ring_clk   TT      65.0       63.5 to 66.5           58.8       71.6       REL-1
+ring_clk   FF      51.5       50.0 to 53.2           46.4       57.2       REL-1
 =========  ======  =========  =====================  =========  =========  ======
 
 core_clk reaches 9,083 register clock pins and ring_clk 101. The eight SRAM clock
@@ -219,17 +220,17 @@ clocks check gives the same means in both modes.
 Port budgets count from the mean clock arrival at the block's registers, the mean
 of section 6.2. In the handed-off constraints, one set for each corner, this is
 a reference pin at the register nearest that mean, as the following table gives
-for run FP-5.
+for run REL-1.
 
 =========  ======  ===================================================  ======
 Clock      Corner  Reference pin                                        Run
 =========  ======  ===================================================  ======
-core_clk   SS      u_out.rd_flit[72]$_DFF_P_/CLK                        FP-5
-core_clk   TT      u_pack.pk_beat[40]$_DFF_P_/CLK                       FP-5
-core_clk   FF      u_ctx.gen_link[2].slots_q[791]$_DFF_P_/CLK           FP-5
-ring_clk   SS      u_ring.held_data[6]$_DFFE_PP_/CLK                    FP-5
-ring_clk   TT      ring_out_data[38]$_SDFF_PN0_/CLK                     FP-5
-ring_clk   FF      u_ring.held_address[2]$_DFFE_PP_/CLK                 FP-5
+core_clk   SS      u_out.rd_flit[72]$_DFF_P_/CLK                        REL-1
+core_clk   TT      u_pack.pk_beat[40]$_DFF_P_/CLK                       REL-1
+core_clk   FF      u_ctx.gen_link[2].slots_q[791]$_DFF_P_/CLK           REL-1
+ring_clk   SS      u_ring.held_data[6]$_DFFE_PP_/CLK                    REL-1
+ring_clk   TT      ring_out_data[38]$_SDFF_PN0_/CLK                     REL-1
+ring_clk   FF      u_ring.held_address[2]$_DFFE_PP_/CLK                 REL-1
 =========  ======  ===================================================  ======
 
 Every data port is registered at the block boundary. The following table gives the time left outside
@@ -261,9 +262,9 @@ clock arrival from the mean, from the sign-off clocks check.
 =======  ======================  =====================  ======
 Corner   core_clk (1,100 regs)   ring_clk (93 regs)     Run
 =======  ======================  =====================  ======
-SS       15.8 ps (max 47.05)     1.4 ps (max 250)       FP-5
-TT       16.0 ps (max 47.05)     1.5 ps (max 250)       FP-5
-FF       16.2 ps (max 47.05)     1.7 ps (max 250)       FP-5
+SS       15.8 ps (max 47.05)     1.4 ps (max 250)       REL-1
+TT       16.0 ps (max 47.05)     1.5 ps (max 250)       REL-1
+FF       16.2 ps (max 47.05)     1.7 ps (max 250)       REL-1
 =======  ======================  =====================  ======
 
 The following table gives the worst slack of the paths from and to each
@@ -274,13 +275,13 @@ parasitics, not from the sign-off command.
 ================  ==========  ==========  ======
 Ports             Setup, SS   Hold, FF    Run
 ================  ==========  ==========  ======
-slot inputs       +62.8 ps    +6.9 ps     FP-5
-slot outputs      +265.8 ps   +77.4 ps    FP-5
-flit_ready        +186.0 ps   +11.5 ps    FP-5
-flit outputs      +293.1 ps   +46.4 ps    FP-5
-rx_event          +82.7 ps    +11.6 ps    FP-5
-ring inputs       +1,968 ps   +11.0 ps    FP-5
-ring outputs      +2,326 ps   +46.8 ps    FP-5
+slot inputs       +62.8 ps    +6.9 ps     REL-1
+slot outputs      +265.8 ps   +77.4 ps    REL-1
+flit_ready        +186.0 ps   +11.5 ps    REL-1
+flit outputs      +293.1 ps   +46.4 ps    REL-1
+rx_event          +82.7 ps    +11.6 ps    REL-1
+ring inputs       +1,968 ps   +11.0 ps    REL-1
+ring outputs      +2,326 ps   +46.8 ps    REL-1
 ================  ==========  ==========  ======
 
 The slot inputs have the least setup margin, so their outside budget of 424 ps
@@ -325,15 +326,15 @@ gives the chains.
 =====  =======  ======================  ==================  ========  ======
 Chain  Flops    Clock                   Lockup latch        Inverts   Run
 =====  =======  ======================  ==================  ========  ======
-0      1,148    core_clk                none                no        FP-5
-1      1,148    core_clk                none                no        FP-5
-2      1,148    core_clk                none                no        FP-5
-3      1,148    core_clk                none                no        FP-5
-4      1,148    100 ring_clk, then      scan_lockup_4       no        FP-5
+0      1,148    core_clk                none                no        REL-1
+1      1,148    core_clk                none                no        REL-1
+2      1,148    core_clk                none                no        REL-1
+3      1,148    core_clk                none                no        REL-1
+4      1,148    100 ring_clk, then      scan_lockup_4       no        REL-1
                 1,048 core_clk          (DLLx1, ring_clk)
-5      1,148    core_clk                none                no        FP-5
-6      1,148    core_clk                none                no        FP-5
-7      1,147    core_clk                none                yes       FP-5
+5      1,148    core_clk                none                no        REL-1
+6      1,148    core_clk                none                no        REL-1
+7      1,147    core_clk                none                yes       REL-1
 =====  =======  ======================  ==================  ========  ======
 
 The 9,183 flops are stitched by placement, so the order within a chain changes
@@ -342,8 +343,8 @@ ring_clk is low and passes chain 4 from its ring_clk flops to its core_clk flops
 scan_en is also the test enable of the clock gates and must stay high for the
 whole shift. It enters on the north edge and reaches its 9,187 enable pins through
 a buffer tree of six levels that follows the chains (Plan, section 5.3), so that
-its slew stays far below the library's limit at 100 MHz. Scan shift was simulated through all eight chains on the FP-5
-netlist.
+its slew stays far below the library's limit at 100 MHz. Scan shift was
+simulated through all eight chains on the REL-1 netlist.
 
 10. flit_ready
 ==============
@@ -382,11 +383,11 @@ power is left out. The following table gives it by group.
 =======================  ==========  ======
 Group                    Power (mW)  Run
 =======================  ==========  ======
-SRAM macros (estimate)   47.9        FP-5
-sequential               11.1        FP-5
-combinational            11.2        FP-5
-clock tree               7.8         FP-5
-total (estimate)         78.1        FP-5
+SRAM macros (estimate)   47.9        REL-1
+sequential               11.1        REL-1
+combinational            11.2        REL-1
+clock tree               7.8         REL-1
+total (estimate)         78.1        REL-1
 =======================  ==========  ======
 
 Leakage is 1.1 mW of the total. Sixteen copies draw about 1.25 W on this

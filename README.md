@@ -9,7 +9,7 @@ fakeram_256x128 macros, two banks of four. The specification is in
 [doc/interface.rst](doc/interface.rst) (ports and registers) and
 [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocks, budgets).
 
-![Routed layout of run FP-3: the eight SRAMs in four pairs along the north edge, the logic below them by the south pins](runs/pictures/FP-3_layout.png)
+![Routed layout of run REL-1: the eight SRAMs in four pairs along the north edge, the logic below them by the south pins](runs/pictures/REL-1_layout.png)
 
 ## Targets and results
 
@@ -18,114 +18,139 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +4.9 ps at SS (signoff slack, func and shift, SS/TT/FF) | FP-3 | 7d7f56d |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +2.9 ps at FF (signoff slack, func and shift, SS/TT/FF) | FP-3 | 7d7f56d |
+| Setup, every mode and corner, 28 ps uncertainty, 5% OCV | slack >= 0 | +15.6 ps at SS (signoff slack, func and shift, SS/TT/FF) | REL-1 | 56c40db |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +4.6 ps at FF (signoff slack, func and shift, SS/TT/FF) | REL-1 | 56c40db |
 | Placed setup at SS, trial netlist | WNS no worse than -47 ps | -17.5 ps (-26.0 ps with the final floorplan) | PL-3, PL-4 | 19c9026, fed967c |
-| Throughput, x16 workload | >= 1,000 flits per 1,000 cycles | 1,000 (also on the RTL of e3fabbc) | bench, signoff function run | 7d7f56d |
-| Flit latency, every mode | <= 7 cycles | 6 | bench test=modes | fed967c |
-| Replay latency, every mode | <= 8 cycles | 6 | bench test=modes | fed967c |
-| Starting utilization | 52% | 51.88% at the floorplan | PL-4 | fed967c |
-| Outline | 1.6:1, pin edge long; die at most 35,600 um2 | 238.464 x 149.040 um, 35,541 um2 (signoff goals) | FP-3 | 7d7f56d |
-| SLVT share of instances | <= 32% | 4.85% (2,198 of 45,349, check_slvt on 6_final.odb) | FP-3 | 7d7f56d |
-| Scan chains | 8, lengths within 5% | 8 of 1,145 and 1,146 flops, shift simulated through each (make signoff-own) | FP-3 | 7d7f56d |
-| Clock-pin slew | <= 60 ps at TT | 25.7 ps at TT, 0 of 9,164 pins over (signoff clocks) | FP-3 | 7d7f56d |
-| Port registers from the mean arrival | within signoff's bound | 33.3 ps at SS against a bound of 47.05 ps, 0 of 1,100 over (signoff clocks) | FP-3 | 7d7f56d |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 (signoff routing) | FP-3 | 7d7f56d |
-| Withdrawn fakeram7_256x256 | no instance or view | none (check_kit) | make ci | fed967c |
-| Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.15% (8.1 mV, VSS) at 77.6 mW on the workload (estimate: typical-only SRAM view) | FP-3 | 7d7f56d |
-| Slew and capacitance | Liberty and SDC limits | no miss, worst slew 271.9 ps of 320 (signoff electrical, 13 of 13); scan_en pins at most 64.2 ps | FP-3 | 7d7f56d |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | default draw 29 of 30 and 20 of 20; draws 2 to 5 at least 28 of 30 and 19 of 20 (runs/MR-1.rst) | MR-1 | 1c6152a |
+| Throughput, x16 workload | >= 1,000 flits per 1,000 cycles | 1,000 (signoff bench) | REL-1 | 56c40db |
+| Flit latency, every mode | <= 7 cycles | 6 (signoff bench) | REL-1 | 56c40db |
+| Replay latency, every mode | <= 8 cycles | 6 (signoff bench) | REL-1 | 56c40db |
+| Starting utilization | 52% | 51.96% at the floorplan (check_floorplan) | REL-1 | 56c40db |
+| Outline | 1.6:1, pin edge long; die at most 35,600 um2 | 238.464 x 149.040 um, 35,541 um2 (signoff goals) | REL-1 | 56c40db |
+| SLVT share of instances | <= 32% | 4.54% (2,139 of 47,068, check_slvt on 6_final.odb) | REL-1 | 56c40db |
+| Scan chains | 8, lengths within 5% | 8 of 1,147 and 1,148 flops, shift simulated through each (make signoff-own) | REL-1 | 56c40db |
+| Clock-pin slew | <= 60 ps at TT | 19.6 ps at TT, 0 of 9,184 pins over (signoff clocks) | REL-1 | 56c40db |
+| Port registers from the mean arrival | within signoff's bound | 16.2 ps at FF against a bound of 47.05 ps, 0 of 1,100 over (signoff clocks) | REL-1 | 56c40db |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 (signoff routing) | REL-1 | 56c40db |
+| Withdrawn fakeram7_256x256 | no instance or view | none (check_kit on the kit and the final netlist) | REL-1 | 56c40db |
+| Static IR drop per rail | <= 3%, 3 mW per SRAM | 1.23% (8.6 mV, VDD) at 78.1 mW on the workload (estimate: typical-only SRAM view) | REL-1 | 56c40db |
+| Slew and capacitance | Liberty and SDC limits | no miss, worst slew 285.8 ps of 320 (signoff electrical, 13 of 13) | REL-1 | 56c40db |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines and branches; default draw 29 of 30 and 20 of 20 (REL-1); draws 2 to 5 at least 28 of 30 and 19 of 20 (runs/MR-1.rst) | REL-1, MR-1 | 56c40db, 1c6152a |
 
 Figures from the flow's own extraction are estimates until the sign-off command
 has timed the same database. The SRAM has only a typical timing view, so every path
 through it rests on that view with a 10% derate.
 
-## Status
+## Release 1.0
 
-Latest full pass, FP-3 (runs/FP-3.rst): `make signoff` from a clean clone of
-commit 7d7f56d, RTL 19c9026, with the scan_en tree of its own (runs/SE-1.rst)
-and the outline goal in the limits. Its whole sign-off run (signoff 1.6d, every check,
-modes func and shift, SS, TT and FF, lock judged, goals including die_area_um2)
-ended `SIGNOFF PASS cxl_txll: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, and the project's own checks passed (floorplan, SLVT 4.85%, check_kit, scan shift through all 8 chains, four-state reset, and the timing models within 3 ps or 2% of the block, worst 3.3 ps).
-Sign-off setup +4.9 ps at SS and hold +2.9 ps at FF (FP-2: +4.5 and +1.4 ps);
-45,349 placed cells, 7,055.5 um2 of standard cells, 55.2% utilization; one ECO
-round with 0 router violations (a second, asked for at 0.1 ps under the 5 ps
-floor, was stopped by hand). The scan_en tree keeps every enable pin at or
-under 66.7 ps after routing, against 290.6 ps on the generic tree of FP-2.
+Release 1.0 is commit 56c40db, signed off by run REL-1 ([runs/REL-1.rst](runs/REL-1.rst)).
+`make signoff` ran from an empty build folder in a clean clone placed so that
+the locked limits resolve, on eight threads, and built the layout, the GDS and
+every hand-off view. The clone was made at commit f3aecfc and moved on to
+56c40db, which differs only in the committed views, before make built the views
+(runs/REL-1.rst, section 1). Its whole sign-off run ended `SIGNOFF PASS cxl_txll: 30 passed; not
+applicable: frozen, antenna, levels, faults`, with lock, rebuilt (7 of 7 views
+equal to handoff/), goals and record judged. The release run on the same build,
+`signoff run signoff/cxl_txll.toml --release`, ended `SIGNOFF PASS cxl_txll: 30 passed; not applicable: frozen, antenna,
+levels, faults`, with the same figures (setup +15.6 ps, hold +4.6 ps).
 
-RTL: the RTL was frozen at commit 19c9026 until a bench case showed that a
-burst of acknowledgments in link-cycles stalled by flit_ready made the retry
-controller keep an excess total, so that two accepted slots were lost and two
-sent twice. txll_retry now holds a negative headroom and decides its credit
-flit with the thresholds that slot_ready used (commits 0aaf422 for the bench
-case, de6863e for the RTL and f8fe007 for the proofs; Interface specification,
-sections 5.2 and 7.2). On the new RTL the bench, coverage (100% lines and
-branches) and the mutant check (29 of 30 and 20 of 20) pass.
+Signed off are the RTL, the bench and its coverage and mutants, the layout of
+the final database with its GDS (DRC in the windows that the sign-off command
+draws, LVS, routing layers, electrical limits, power and static IR drop), the
+timing in modes func and shift at SS, TT and FF, the constraints and their
+exceptions, and the committed text views, which sign-off rebuilt from the final
+database and found equal. The project's own checks of `make signoff` passed:
+floorplan, SLVT 4.54%, check_kit, scan shift through all 8 chains on the final
+netlist, the four-state reset on the RTL and the final netlist, and the timing
+models against the block at SS and FF, worst 2.4 ps (flit clock-to-output at SS),
+within 3 ps or 2%.
 
-FP-4 (runs/FP-4.rst), the first full pass on the new RTL and meant as the
-release run, gained 33 ps of setup at placement over FP-3 and ended the ECO with
-setup +15.5 ps and hold +4.7 ps, but its sign-off run ended `SIGNOFF FAIL` in
-routing, drc and lvs (the ECO's Vt swaps were written after an extraction, which
-drops the router's patches), crossings (a scan chain passed from a
-synchronizer's first stage to its lockup latch), rebuilt and record (handoff/
-and runs/signoff.csv still hold FP-3). Commit e8741a5 mends the flow. FP-5, the
-pass with those fixes, ran in the same clone from placement on. The stitch no
-longer passes from the synchronizer to the lockup latch. Routing ended with
-setup -13.0 ps and hold -13.4 ps, ECO round 1 (652 hold buffers, whole-block
-route) with -9.4 ps and +4.6 ps, and round 2 swapped 152 cells to SLVT in
-0.9 minutes, which left setup +15.6 ps and hold +4.6 ps (flow figures). A whole
-sign-off run on its final database (`signoff run signoff/cxl_txll.toml -D
-results=build/cxl_txll`, started by hand beside `make signoff`) ended
-`SIGNOFF FAIL cxl_txll (not signed off): 28 passed; failed: rebuilt, record`,
-with setup +15.6 ps and hold +4.6 ps. Both failures are the expected ones:
-handoff/ and runs/signoff.csv still hold FP-3 (cell area 7,199.1 against
-7,055.5 um2). The release therefore needs only FP-5's views and figures
-committed, then `make signoff` and `--release` from a clean clone. FP-5 has no
-record of its own yet, and its own checks had not ended.
+To build the release from a clean clone, placed so that the locked limits
+resolve:
 
-FP-5's views then went into handoff/ and a second whole run on its build with
-`--record` wrote runs/signoff.csv; it ended `SIGNOFF PASS cxl_txll: 29 passed;
-not applicable: frozen, antenna, levels, faults, record`, with rebuilt 7 of 7,
-and the project's own checks of `make signoff` passed, the timing models within
-2.4 ps of the block (runs/FP-5.rst).
+```
+make signoff FLOW_CPUS=0-7 FLOW_THREADS=8
+signoff run signoff/cxl_txll.toml --release
+```
 
-Release 1.0 is the next step: `make signoff` and `signoff run
-signoff/cxl_txll.toml --release` from a clean clone of the commit that holds
-FP-5's views (handoff/) and figures (runs/signoff.csv). `make handoff` builds
-every view for integration (doc/integration.rst, section 13).
+On eight threads of the current machine the first command took four hours in
+REL-1, of which the two whole detailed routes took 65 and 74 minutes and the
+sign-off run 19 minutes. Every result is rebuilt from committed files.
 
-Open:
+The views are built by `make handoff` into `build/cxl_txll/handoff/`; the text
+views are also committed in [handoff/](handoff/). The integration datasheet is
+[doc/integration.rst](doc/integration.rst) (section 13 for the views). Sizes
+are those of REL-1.
 
-- The release run (above).
-- FP-5 did not start from an empty build folder (synthesis, floorplan and power
-  grid came from FP-4); the release run does.
-- The incremental ECO route stopped on DRT-1231 in three of four sessions of
-  FP-4, as in every session of FP-2 and FP-3; routing again the net of the pin
-  it names led to a stop on another pin. Only a round of 155 changed nets routed
-  clean (16.5 minutes). A round of more than 400 changed nets therefore routes
-  the whole block at once (34 minutes in FP-4).
-- The flow's Vt-swap round and the stitch guard of commit e8741a5 have run only
-  on FP-4's databases, not in a full pass.
+| View | File | Bytes | Committed |
+|---|---|---|---|
+| GDS, filled, as signed off | cxl_txll.gds | 95,218,468 | no |
+| Netlist for timing and simulation, without physical-only cells | cxl_txll.v | 5,978,023 | no |
+| Netlist with every instance and the supply connections | cxl_txll_physical.v | 34,755,788 | no |
+| SPEF, SS (maximum RC), TT and FF (minimum RC) | cxl_txll_ss.spef, cxl_txll_tt.spef, cxl_txll_ff.spef | 92,700,806 each | no |
+| SDC, mode func | cxl_txll_func.sdc | 7,264 | yes |
+| SDC, mode shift | cxl_txll_shift.sdc | 5,118 | yes |
+| LEF abstract | cxl_txll.lef | 241,259 | yes |
+| Liberty model of mode func at SS, TT and FF | cxl_txll_ss.lib, cxl_txll_tt.lib, cxl_txll_ff.lib | 1,003,684, 1,001,996, 1,001,000 | yes |
+| Pin order | cxl_txll.pins | 100,155 | yes |
+
+Open, each with its figure:
+
+- The incremental ECO route still stops on DRT-1231 (runs/FP-3.rst, section 3),
+  so a round of more than 400 changed nets routes the whole block again. In REL-1
+  round 1 changed 2,611 nets and its whole route took 74 minutes.
+- A build is not certain to repeat the routed layout (History, REL-0). If it
+  does not, the rebuilt check of sign-off fails until the new views are
+  committed.
 - The proof that no more slots are accepted than the nine positions hold
-  (`make formal`, formal-sched_*) is bounded at 64 cycles; no unbounded proof
+  (`make formal`, formal-sched_*) is bounded at 64 cycles. No unbounded proof
   was decided.
 - One surviving mutant stays: txll_ring.sv line 173 (an answer one or two core
   cycles early, which shows only with a ring period of 4.705 ns or less, while
   the specification fixes 5 ns). The txll_ring proofs start from the all-zero
-  state and cover txll_ring alone. REPLAY_COUNT bits 11 to 15 and its saturation
-  are read by a bench run of their own (`make replay-count`), outside the
-  sign-off runs. The same run passed on the final netlist of FP-5
-  (`make replay-count-netlist`, Verilator with the kit's cell models): 262,190
-  replays in 801,513 cycles, as on the RTL, in 47 minutes on one core after a
-  9-minute build. It is in neither CI nor sign-off.
-- DRC runs on the windows that the sign-off command draws, not the whole die.
+  state and cover txll_ring alone.
+- REPLAY_COUNT bits 11 to 15 and its saturation are read by a bench run of their
+  own (`make replay-count`), in CI but outside the sign-off runs.The same run
+  passed on the final netlist of FP-5 (`make replay-count-netlist`, Verilator
+  with the kit's cell models, 262,190 replays in 801,513 cycles, 47 minutes on
+  one core after a 9-minute build). On the final netlist of REL-1 it was started
+  after the GDS and had not ended when this section was written.
+- DRC runs on the windows that the sign-off command draws (72 of the die's 360
+  in REL-1), not the whole die.
 - The SDC sets no clock-path slew limit, so the project has no own per-pin clock
-  slew check; the sign-off command's clocks check judges the 60 ps bound.
-- The timing models carry no derate, power or mode shift, the abstract no
-  antenna data, and mode shift needs the kit's clock-gate Liberty without its
-  enable condition (doc/integration.rst, section 13). The datasheet's figures are
-  those of FP-2; `make datasheet` prints them from a build.
+  slew check. The sign-off command's clocks check judges the 60 ps bound.
+- The timing models carry no derate, power or mode shift, and the abstract no
+  antenna data. Mode shift needs the kit's clock-gate Liberty without its enable
+  condition (doc/integration.rst, section 13).
+- The SRAM has only a typical timing view. Power, IR drop and every path through
+  the SRAM rest on it with a 10% derate and are estimates.
+
+## History
+
+FP-3 ([runs/FP-3.rst](runs/FP-3.rst)) was the last full pass signed off on the
+RTL of commit 19c9026, with sign-off setup +4.9 ps and hold +2.9 ps. A bench
+case then showed that a burst of acknowledgments in link-cycles stalled by
+flit_ready made the retry controller keep an excess total, so that two accepted
+slots were lost and two sent twice. txll_retry now holds a negative headroom and
+decides its credit flit with the thresholds that slot_ready used (commits
+0aaf422, de6863e and f8fe007; Interface specification, sections 5.2 and 7.2).
+
+FP-4 ([runs/FP-4.rst](runs/FP-4.rst)), the first pass on that RTL, failed
+sign-off in routing, drc and lvs (the ECO's Vt swaps were written after an
+extraction, which drops the router's patches) and crossings (a scan chain passed
+from a synchronizer's first stage to its lockup latch). Commit e8741a5 mends the
+flow, and FP-5 ([runs/FP-5.rst](runs/FP-5.rst)) ran it from placement on, ending
+SIGNOFF PASS with setup +15.6 ps and hold +4.6 ps. REL-1 repeats FP-5 stage for
+stage from an empty build folder, so its views and figures equal FP-5's.
+
+REL-0, a `make signoff` from an empty build of commit f74af36 on a machine that
+was replaced before the release, did not repeat FP-5: its routing ended at setup
+0.0 ps and hold -13.7 ps (FP-5: -13.0 and -13.4 ps), and after the ECO the
+flow's figures were setup +15.4 ps and hold +3.3 ps. Its views were committed in
+f3aecfc and taken back in 56c40db once the release build was seen to repeat
+FP-5. REL-0 has no record of its own, because its build was lost with that
+machine. The two builds ran the same flow inputs on eight threads, so a build is not
+certain to repeat bit for bit from detailed routing on, and the committed views
+hold only for a build that repeats FP-5.
 
 ## Use
 
