@@ -99,3 +99,27 @@ P4     x16 without the PK bypass reads a context one   test=stress, CASE one_slo
 P5     a full-region check that ignores flits in       test=stress, CASE room_in_flight
        flight overwrites an unacknowledged entry
 =====  ==============================================  ==================================
+
+4. Retry buffer clock gates
+===========================
+
+Release 1.1 gates the clock of each SRAM and of the read register (plan sections
+4.2 and 5.1). The cases below were worked through against the change. Readers
+outside the change have not reviewed it. The following table lists the cases.
+
+==  ========  ===========================================  ===============================================  ==========================
+No  Severity  Failing case                                 Fix                                              Test or run
+==  ========  ===========================================  ===============================================  ==========================
+16  serious   the tree builder hangs a macro's gate on a   each gate is taken off the tree before it is     REL-2, SRAM clocks from
+              leaf, so the macro is clocked a gate and a   built and hung higher up at the macro's clock    the mean at each stage
+              buffer after its command registers, and its  pin
+              50 ps of input hold fails
+17  serious   a gate enabled by the PK command opens one   enable from the registered chip enable, which    make bank-gate
+              cycle early and misses the access            the macro samples in the same cycle
+18  serious   a read register gated by its bank select     gate also open during reset, so the register     make bank-gate, four-state
+              stays unknown from reset to the first        leaves reset at zero
+              replay
+19  minor     gates closed in scan shift leave the macros  scan_en is each gate's test enable               make bank-gate (200 shift
+              and the read register unclocked while the                                                     cycles)
+              chains shift
+==  ========  ===========================================  ===============================================  ==========================

@@ -182,8 +182,10 @@ figures are estimates because the SRAM power rests on its typical-only view and
 core_clk and ring_clk enter at the north pins x = 119.244 um and 119.388 um, at
 the centre of the die edge. Each drives a tree of its own inside the block. The
 core_clk pin drives two BUFx24 root buffers and ring_clk one. The core_clk tree
-is built from BUFx12 buffers on M4 to M7 and contains one clock gate per link (ICG cells with scan_en as test
-enable). The SRAM clock pins hang on the register tree (plan section 5.1). The
+is built from BUFx12 buffers on M4 to M7 and contains 13 clock gates (ICG cells
+with scan_en as test enable), one for each link's context, one for each SRAM and
+one for the read register. The SRAM gates hang on the register tree (plan section
+5.1). The
 ring_clk tree clocks 100 flops and the lockup latch. The constraints assume that a
 BUFx4_ASAP7_75t_L drives every input, the clocks included. The worst clock-pin
 slew is 19.6 ps at TT (limit 60 ps, run REL-1).

@@ -127,6 +127,14 @@ number modulo the region size, and bit 8 of the entry selects the bank. A pointe
 carries one bit more than the region index, so a full region is told from an empty
 one.
 
+Each macro is clocked through a clock gate of its own, and the four gates of a bank
+open together in the cycle before the edge on which that bank is accessed, from the
+registered chip enable of the bank. The macro's view charges 1.345 pJ on every clock
+edge, chip enable or not, so an ungated bank that is not accessed draws about
+2.9 mW a macro. One cycle accesses at most one bank. The read register loads only in
+the cycle after a buffer read, and during reset, so that it leaves reset at zero.
+The SL select masks it in every other cycle.
+
 5. Clocks, resets and scan
 ==========================
 
@@ -134,9 +142,12 @@ one.
 ----------
 
 core_clk (941 ps) and ring_clk (5 ns) are asynchronous. Both enter at the centre of
-the north edge. The clock gates are ICG cells whose test enable is scan_en. The SRAM
-clock pins hang on the register tree and are balanced with the command and read
-registers, because each macro input needs about 50 ps of hold.
+the north edge. The clock gates are ICG cells whose test enable is scan_en, one for
+each link's context, one for each SRAM and one for the read register. The SRAM
+gates hang on the register tree, each at its macro's clock pin and followed by a
+buffer, and are balanced with the command and read registers, because each macro
+input needs about 50 ps of hold. The tree builder would hang them on a leaf and
+clock the macros a gate and a buffer late.
 
 The only paths between the clocks are the ring crossing and the two reset-state
 synchronizers. The request and acknowledge signals pass through two-flop
@@ -171,8 +182,8 @@ copy of each clock at the shift period, exclusive with the functional clocks and
 timed for hold alone, so that those paths get hold buffers in the same session. The
 sign-off command times each mode on its own.
 
-scan_en reaches 9,167 enable pins, those of the 9,163 scan flops and of the four
-clock gates. It is distributed by a buffer tree of its own, built at placement
+scan_en reaches the enable pins of the 9,183 scan flops and of the 13 clock gates.
+It is distributed by a buffer tree of its own, built at placement
 right after the chains are stitched, and not by the flow's generic repair. Shift runs
 at 100 MHz, so slew and not delay sizes the tree. The slew of a long net on M2 and
 M3 is set by the resistance of its wire, which grows with the square of its length,

@@ -296,6 +296,7 @@ module cxl_txll #(
   txll_rbuf u_rbuf (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .pk_store   (pk_store),
     .pk_load    (pk_load),
     .pk_entry   (pk_entry),

@@ -5,6 +5,7 @@
 module txll_rbuf (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // PK stage command
   input  logic         pk_store,
@@ -45,10 +46,22 @@ module txll_rbuf (
   // ==========================================================================
   logic [1:0][511:0] bank_data;
 
+  // Each macro has a clock gate of its own at its clock pin, opened in the
+  // cycle before the edge on which its bank is accessed. The macro draws its
+  // clock-pin energy on every edge, chip enable or not.
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     for (genvar j = 0; j < 4; j++) begin : gen_slot
+      logic macro_clk;
+
+      txll_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (command_enable[b]),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+      );
+
       txll_sram u_sram (
-        .clk          (clk),
+        .clk          (macro_clk),
         .chip_enable  (command_enable[b]),
         .write_enable (command_write),
         .address      (command_address),
@@ -61,9 +74,22 @@ module txll_rbuf (
   // ==========================================================================
   // RD: bank mux into the read register
   // ==========================================================================
+  logic         read_enable;
+  logic         read_clk;
   logic [511:0] read_q;
 
-  always_ff @(posedge clk) begin
+  // Loaded only on a buffer read, and in reset so that it leaves reset at zero.
+  // The SL select masks it in every other cycle.
+  assign read_enable = bank_select[0] || bank_select[1] || rst;
+
+  txll_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_q <= ({512{bank_select[0]}} & bank_data[0]) | ({512{bank_select[1]}} & bank_data[1]);
   end
 
