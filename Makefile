@@ -22,12 +22,17 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 export RTL_FILES
 
 FLOW_COMMON  := flow/settings.tcl flow/open.tcl
+
+# Each stage report ends with the MD5 of its database's DEF, so that builds
+# on two hosts can be compared stage by stage.
+DEF_HASH     := taskset -c $(FLOW_CPUS) scripts/def_hash.sh
+FILE_HASH     = printf '%-40s %s\n' "$(2)" $$(md5sum < $(1) | cut -d ' ' -f 1) >> $(3)
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
         check-model test-handoff scan-enable datasheet test-datasheet replay-count test-replay-count \
-        replay-count-netlist test-replay-count-netlist
+        replay-count-netlist test-replay-count-netlist bank-gate test-bank-gate replay-path
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,6 +71,8 @@ $(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl $
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	$(YOSYS) -c flow/synth.tcl > $(RESULTS)/1_synth.log 2>&1 || (tail -20 $(RESULTS)/1_synth.log; exit 1)
+	scripts/host.sh > $(RESULTS)/host.txt
+	$(call FILE_HASH,$@,netlist md5,$(RESULTS)/1_synth.rpt)
 	scripts/check_kit.sh $(KIT) $@
 	@cat $(RESULTS)/1_synth.rpt
 
@@ -76,6 +83,7 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/cxl_txll.pins 
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 || (tail -20 $(RESULTS)/2_floorplan.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/2_floorplan.rpt
 	@cat $(RESULTS)/2_floorplan.rpt
 
 pdn: $(RESULTS)/3_pdn.odb
@@ -85,6 +93,7 @@ $(STAMPS)/pdn: $(RESULTS)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
 
 $(RESULTS)/3_pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl > $(RESULTS)/3_pdn.log 2>&1 || (tail -20 $(RESULTS)/3_pdn.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/3_pdn.rpt
 
 global_place: $(RESULTS)/4_1_global_place.odb
 
@@ -93,6 +102,7 @@ $(STAMPS)/global_place: $(RESULTS)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON
 
 $(RESULTS)/4_1_global_place.odb: $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl > $(RESULTS)/4_1_global_place.log 2>&1 || (tail -20 $(RESULTS)/4_1_global_place.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/4_1_global_place.rpt
 
 place: $(RESULTS)/4_place.odb
 
@@ -101,6 +111,8 @@ $(STAMPS)/place: $(RESULTS)/4_1_global_place.odb flow/place.tcl flow/scan_stitch
 
 $(RESULTS)/4_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(RESULTS)/4_place.log 2>&1 || (tail -20 $(RESULTS)/4_place.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/4_place.rpt
+	$(call FILE_HASH,$(RESULTS)/scan_chains.tsv,scan_chains.tsv md5,$(RESULTS)/4_place.rpt)
 	@cat $(RESULTS)/4_place.rpt
 
 cts: $(RESULTS)/5_cts.odb
@@ -110,6 +122,7 @@ $(STAMPS)/cts: $(RESULTS)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
 $(RESULTS)/5_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(RESULTS)/5_cts.log 2>&1 || (tail -20 $(RESULTS)/5_cts.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/5_cts.rpt
 
 grt: $(RESULTS)/6_1_grt.odb
 
@@ -118,6 +131,8 @@ $(STAMPS)/grt: $(RESULTS)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(CONST
 
 $(RESULTS)/6_1_grt.odb: $(STAMPS)/grt
 	$(OPENROAD) flow/global_route.tcl > $(RESULTS)/6_1_grt.log 2>&1 || (tail -20 $(RESULTS)/6_1_grt.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/6_1_grt.rpt
+	$(call FILE_HASH,$(RESULTS)/6_1_grt.guide,guide md5,$(RESULTS)/6_1_grt.rpt)
 
 route: $(RESULTS)/6_route.odb
 
@@ -126,6 +141,7 @@ $(STAMPS)/route: $(RESULTS)/6_1_grt.odb flow/route.tcl $(FLOW_COMMON) FORCE
 
 $(RESULTS)/6_route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(RESULTS)/6_route.log 2>&1 || (tail -20 $(RESULTS)/6_route.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/6_route.rpt
 
 # Each round of the ECO is a session of its own on the database that the
 # previous one wrote; the rounds end once timing is met. A round routes only
@@ -165,6 +181,7 @@ $(RESULTS)/6_eco.odb: $(STAMPS)/eco
 	  if grep -q "nothing to repair" $$log; then break; fi; \
 	  cp $(RESULTS)/6_eco_$$round.rpt $(RESULTS)/6_eco.rpt; \
 	done
+	$(DEF_HASH) $@ $(RESULTS)/6_eco.rpt
 
 finish: $(RESULTS)/6_final.odb
 
@@ -173,6 +190,7 @@ $(STAMPS)/finish: $(RESULTS)/6_eco.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAI
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 || (tail -20 $(RESULTS)/6_final.log; exit 1)
+	$(DEF_HASH) $@ $(RESULTS)/6_final.rpt
 
 # ----------------------------------------------------------------------------
 # Layout and hand-off views
@@ -354,6 +372,20 @@ four-state: $(SIM_NETLIST)
 	scripts/four_state.sh rtl $(CHECKS)/four_state_rtl
 	scripts/four_state.sh $(SIM_NETLIST) $(CHECKS)/four_state_$(SIM_NAME)
 
+# Retry buffer clock gates against the accesses, with the data read back
+bank-gate:
+	scripts/bank_gate.sh $(CHECKS)/bank_gate
+
+# Setup slack of the SRAM read paths into the read register, each corner
+# timed alone on the final extraction
+replay-path: $(RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@for corner in ss ff; do \
+	  CORNER=$$corner REPLAY_DB=$(RESULTS)/6_final.odb REPLAY_SPEF=$(RESULTS)/6_final.spef \
+	    $(OPENROAD) scripts/replay_path.tcl > $(CHECKS)/replay_path_$$corner.log 2>&1 || { tail -5 $(CHECKS)/replay_path_$$corner.log; exit 1; }; \
+	  grep '^replay_path:' $(CHECKS)/replay_path_$$corner.log || exit 1; \
+	done
+
 # SLVT share of the instances
 check-slvt: $(PLACED_DB)
 	CHECK_DB=$(PLACED_DB) $(OPENROAD) scripts/check_slvt.tcl
@@ -380,7 +412,7 @@ endef
 CHECK_FLOORPLAN = FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(TESTS)/$(1).odb $(OPENROAD) scripts/check_floorplan.tcl
 GUARD = CASE=tests/cases/$(1) GUARD_DB=$(PLACED_DB) $(OPENROAD) scripts/guard_case.tcl
 
-test: test-kit test-guards test-checks test-scan test-replay-count
+test: test-kit test-guards test-checks test-scan test-replay-count test-bank-gate
 
 test-kit: $(KIT)/lef.list
 	$(call expect_failure,kit_withdrawn_check,scripts/check_kit.sh $(KIT) tests/cases/withdrawn_sram.v,instantiates fakeram7_256x256)
@@ -425,6 +457,17 @@ test-handoff: $(HANDOFF)/$(DESIGN).pins $(HANDOFF)/$(DESIGN)_ss.lib
 	$(call MODEL_PORTS,slow_arc,ss,$(TESTS)/slow_arc.lib)
 	$(call expect_failure,model_slow_arc,python3 scripts/check_model.py ss $(HANDOFF_WORK)/model_ports_block_ss.tsv \
 	  $(HANDOFF_WORK)/model_ports_slow_arc_ss.tsv,check_model: FAIL)
+
+# Copies of the RTL with the SRAM clock gates held open, and opened by the
+# other bank's command
+test-bank-gate:
+	@for case in open other_bank; do \
+	  rm -rf $(TESTS)/bank_gate_$$case && mkdir -p $(TESTS)/bank_gate_$$case && cp -r rtl $(TESTS)/bank_gate_$$case/ && \
+	  sed -i -f tests/cases/bank_gate_$$case.sed $(TESTS)/bank_gate_$$case/rtl/txll_rbuf.sv && \
+	  ! cmp -s rtl/txll_rbuf.sv $(TESTS)/bank_gate_$$case/rtl/txll_rbuf.sv || exit 1; \
+	done
+	$(call expect_failure,bank_gate_open,RTL_ROOT=$(TESTS)/bank_gate_open scripts/bank_gate.sh $(TESTS)/bank_gate_open/out,bank_gate: FAIL)
+	$(call expect_failure,bank_gate_other_bank,RTL_ROOT=$(TESTS)/bank_gate_other_bank scripts/bank_gate.sh $(TESTS)/bank_gate_other_bank/out,bank_gate: FAIL)
 
 # ----------------------------------------------------------------------------
 # REPLAY_COUNT through bit 15 and saturation, a bench run of its own
@@ -483,13 +526,14 @@ FINAL_CHECKS := PLACED_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(RESULTS)/6_final.
 
 signoff-own: $(RESULTS)/6_final.odb
 	status=0; \
-	for target in check-floorplan check-slvt check-kit scan-shift four-state check-model test-handoff; do \
+	for target in check-floorplan check-slvt check-kit scan-shift four-state bank-gate replay-path check-model test-handoff; do \
 	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$target || status=1; \
 	done; \
 	scripts/check_kit.sh $(KIT) $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 signoff: gds
+	scripts/host.sh | tee $(RESULTS)/host_signoff.txt
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) || status=1; \
@@ -595,7 +639,7 @@ formal-sched_clear_threshold:
 formal-sched_clear_acks:
 	$(SCHED_HELD) build/formal/sched_clear_acks fails THRESHOLD_IDLE UNDO_HEADROOM
 
-ci: function replay-count formal place check test early
+ci: function replay-count bank-gate formal place check test early
 
 clean:
 	rm -rf $(RESULTS) $(KIT) $(TESTS)

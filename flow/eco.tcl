@@ -134,9 +134,12 @@ global_route -start_incremental
 # routed: repair leaves 20% of headroom.
 repair_design -slew_margin 20 -cap_margin 20
 
-# The whole-block route of the release run moved hold by up to 3.4 ps below
-# the 5 ps that repair had left, under the 2 ps floor.
-set eco_hold_margin 8
+# The round repairs hold to 1 ps above the floor. A margin of 8 ps was set
+# when every round routed the whole block, which moved hold by up to 3.4 ps
+# in release 1.0. On REL-1's routed block, 1,203 endpoints lay under 8 ps at
+# FF and 91 under the floor. A round that routes its own nets alone moves no
+# other wire, and one that still leaves a miss is followed by another.
+set eco_hold_margin [expr {$eco_hold_floor + 1}]
 
 # Buffer removal is left out: on the routed block of the release run its first
 # move stopped the session with GRT-0703 (no route segment at a pin of the

@@ -34,7 +34,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
+
+# The estimate puts up to twice the extracted capacitance on the wires beside
+# and over the macros, so in release 1.0 hold at the SRAM inputs lost up to
+# 20 ps from here to the routed block, and 5% of those endpoints lost more
+# than 9.8 ps (run REL-1). Their repair keeps sram_hold_margin, that loss and
+# the ECO's 2 ps floor, through a larger hold uncertainty at the macros'
+# clock pins while it runs. The SDC's own hold uncertainty is 8 ps.
+set sram_clock_pins [get_pins -of_objects [get_cells * -filter "ref_name == $macro_master"] -filter "lib_pin_name == clk"]
+if {[llength $sram_clock_pins] != 8} {
+  error "found [llength $sram_clock_pins] SRAM clock pins, not 8"
+}
+set_clock_uncertainty -hold [expr {8 + $sram_hold_margin - $hold_margin}] $sram_clock_pins
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # Timing repair can leave a few slew misses behind.
 repair_design

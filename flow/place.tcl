@@ -31,8 +31,10 @@ global_connect
 # Legal placement
 # ----------------------------------------------------------------------------
 
+# No optimize_mirroring: its choice between flips of equal gain follows the
+# process's memory layout, so the same database flipped different cells
+# under another path or environment. It gave back only 1% of wire length.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supply_pins
 check_macros

@@ -86,6 +86,7 @@ set cts_root_buffer   BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
 set setup_margin      0
 set hold_margin       5
+set sram_hold_margin  12
 set slvt_share_max    32
 
 # ----------------------------------------------------------------------------

@@ -27,6 +27,19 @@ mode     = "func"
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# Power 15% under release 1.0's 78.1 mW on the sign-off workload, and no
+# more standard-cell area than release 1.0's.
+[[goal]]
+figure = "power_mw"
+max    = 66
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7199
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
