@@ -32,7 +32,7 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
         check-model test-handoff scan-enable datasheet test-datasheet replay-count test-replay-count \
-        replay-count-netlist test-replay-count-netlist bank-gate test-bank-gate replay-path
+        replay-count-netlist test-replay-count-netlist bank-gate test-bank-gate replay-path hold-shift
 .DELETE_ON_ERROR:
 
 all: place
@@ -385,6 +385,12 @@ replay-path: $(RESULTS)/6_final.odb
 	    $(OPENROAD) scripts/replay_path.tcl > $(CHECKS)/replay_path_$$corner.log 2>&1 || { tail -5 $(CHECKS)/replay_path_$$corner.log; exit 1; }; \
 	  grep '^replay_path:' $(CHECKS)/replay_path_$$corner.log || exit 1; \
 	done
+
+# Hold slack per endpoint at global route against the routed extraction,
+# with the change split into launch clock, capture clock and data path
+hold-shift: $(RESULTS)/6_route.odb
+	RESULTS=$(RESULTS) HOLD_OUT=$(CHECKS)/hold_shift FLOW_CPUS=$(FLOW_CPUS) scripts/hold_shift/run.sh
+	@cat $(CHECKS)/hold_shift/hold_shift.txt
 
 # SLVT share of the instances
 check-slvt: $(PLACED_DB)
