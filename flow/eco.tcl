@@ -12,7 +12,9 @@ set_dont_use $place_dont_use
 set block [ord::get_db_block]
 set route_args [list -output_drc $results/6_eco_drc.rpt -verbose 1]
 
-# Each net's pins with their cells' masters and places
+# Each net's pins with their cells' footprints and places. The kit's Vt
+# flavours share one layout, so a Vt swap leaves a net's wires usable; in
+# REL-2's first round such swaps made up most of the 566 changed nets.
 proc net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -20,7 +22,8 @@ proc net_shapes {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+      set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getOrient] {*}[$inst getLocation]]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
