@@ -13,8 +13,9 @@ fakeram_256x128 macros, two banks of four. The specification is in
 
 ## Targets and results
 
-The following table holds the specification's targets against the latest measured
-figures, with the run that gave each (records in [runs/](runs/README.rst)).
+The following table holds the specification's targets against the latest signed-off
+figures, those of release 1.0, with the run that gave each (records in
+[runs/](runs/README.rst)). Release 1.1 has not been signed off yet (below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -39,6 +40,41 @@ figures, with the run that gave each (records in [runs/](runs/README.rst)).
 Figures from the flow's own extraction are estimates until the sign-off command
 has timed the same database. The SRAM has only a typical timing view, so every path
 through it rests on that view with a 10% derate.
+
+## Release 1.1, not signed off
+
+Release 1.1 gates the retry buffer's clocks to recover the power and area that
+release 1.0 spent on them. Each SRAM has a clock gate of its own, opened only in
+the cycles in which its bank is accessed, because the macro's view charges its
+clock-pin energy on every edge whatever its chip enable, and the read register has
+a gate that opens only after a buffer read (plan sections 4.2 and 5.1). The power
+breakdown behind it is [runs/PW-1.rst](runs/PW-1.rst), which put the bank that a
+cycle does not access at 11.7 mW and the read register at 0.85 mW of REL-1's
+78.1 mW. `make bank-gate` checks each gate edge by edge against the accesses, and
+the bench passes unchanged (flit latency 6, replay latency 6, 1,000 flits per
+1,000 cycles). The flow hangs the SRAM gates on the register tree, repairs hold at
+the SRAM inputs at global route to a margin measured on REL-1, repairs hold in the
+ECO to 3 ps, routes a round by the nets whose footprint changed, and leaves out
+optimize_mirroring, whose flips moved with the process's environment and made a
+build on another host part from REL-1's at the clock tree stage
+([runs/REL-2.rst](runs/REL-2.rst), section 3). signoff/cxl_txll.toml adds goals on
+power_mw (at most 66) and cell_area_um2 (at most 7,199).
+
+Release 1.1 is not signed off. Its first build, REL-2, ran from an empty build
+folder in a clean clone on this host (Intel Xeon, family 6, model 85, stepping 4,
+AVX-512) through ECO round 2 in this session: global route without overflow,
+routing with 0 violations, 83 hold buffers in the ECO against REL-1's 652, an
+incremental ECO route of 397 nets in 50 minutes, and 7,170.6 um2 of standard
+cells. Setup stood at -14.9 ps after round 2, on paths that Vt swaps cannot
+mend, and round 3 stopped in its timing repair with RSZ-0074 (no tree from the
+global routes of the failing paths' driver), which failed the ECO stage. There
+is no final database, GDS, view, power figure or sign-off run of release 1.1
+yet. The next work is that stop, the setup of the retry_event to slot_ready
+paths, and the full pass. The committed views in
+[handoff/](handoff/) and runs/signoff.csv are still release 1.0's. Those views
+were seen to rebuild in FP-5 and REL-1, and not in the build on another host
+that parted at the clock tree stage. `make signoff` on this commit fails rebuilt
+and record until release 1.1's are committed.
 
 ## Release 1.0
 
@@ -97,10 +133,16 @@ Open, each with its figure:
 
 - The incremental ECO route still stops on DRT-1231 (runs/FP-3.rst, section 3),
   so a round of more than 400 changed nets routes the whole block again. In REL-1
-  round 1 changed 2,611 nets and its whole route took 74 minutes.
-- A build is not certain to repeat the routed layout (History, REL-0). If it
-  does not, the rebuilt check of sign-off fails until the new views are
-  committed.
+  round 1 changed 2,611 nets and its whole route took 74 minutes. In REL-2 an
+  incremental route of 396 nets stopped on it once and then routed clean, but it
+  took 41 and 50 minutes.
+- A build is not certain to repeat the routed layout across hosts (History,
+  REL-0). The first stage at which another host's build of commit 1de148d parted
+  from REL-1's was the clock tree, where optimize_mirroring's flips follow the
+  process's environment; release 1.1's flow leaves it out, and the stages up to
+  global routing were shown to repeat under different folders, environments and
+  CPU sets (runs/REL-2.rst, section 3). Detailed routing, the ECO and the finish
+  stage were not run twice that way.
 - The proof that no more slots are accepted than the nine positions hold
   (`make formal`, formal-sched_*) is bounded at 64 cycles. No unbounded proof
   was decided.
@@ -169,6 +211,9 @@ of its inputs changes.
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own checks |
 | `make replay-count` | the bench run `+test=replays` on the RTL, outside the sign-off runs: about 262,000 replays, each link's REPLAY_COUNT read with every bit set and clear, saturated at FFFFh and cleared (in CI); `make test-replay-count` shows it failing on copies of the RTL with bit 13 stuck at 0 and with a counter that wraps |
 | `make replay-count-netlist` | the same run on a gate-level netlist (`SIM_NETLIST`, the final one by default) with the kit's cell models, outside CI and sign-off: a 9-minute build and 47 minutes on one core for FP-5; `make test-replay-count-netlist` shows it failing on a copy of the netlist with the flop of REPLAY_COUNT[0] bit 13 tied |
+| `make bank-gate` | the retry buffer's clock gates in Icarus: each SRAM's clock rises exactly in its bank's access cycles and in shift, and the data read back equal the data written (in CI); `make test-bank-gate` shows it failing on copies of the RTL with a gate held open and opened by the other bank |
+| `make hold-shift` | hold slack per endpoint at FF on the global-route estimate against the routed extraction, split into launch clock, capture clock and data path |
+| `make replay-path` | setup slack of the SRAM read paths into the read register at SS and FF on the final extraction (part of `make signoff`) |
 | `make formal` | proofs that surviving txll_ring mutants change no output, and the bound on held slots of txll_sched (in CI), each with a run that must find a difference |
 | `make scan-enable` | per-net figures and a picture of the scan_en tree on the routed and final block (installs matplotlib from PyPI if missing) |
 | `make model` | the Murphi models of the retry protocol (outside CI; installs Debian's rumur) |
