@@ -62,7 +62,7 @@ power_mw (at most 66) and cell_area_um2 (at most 7,199).
 
 Release 1.1 is not signed off. Its first build, REL-2, ran from an empty build
 folder in a clean clone on this host (Intel Xeon, family 6, model 85, stepping 4,
-AVX-512) through ECO round 2 in this session: global route without overflow,
+AVX-512) through ECO round 2: global route without overflow,
 routing with 0 violations, 83 hold buffers in the ECO against REL-1's 652, an
 incremental ECO route of 397 nets in 50 minutes, and 7,170.6 um2 of standard
 cells. Setup stood at -14.9 ps after round 2, on paths that Vt swaps cannot
