@@ -265,11 +265,35 @@ cause of this one was not traced, and no fix was run.
 6. Power, area and the replay path
 ==================================
 
-Power was not measured for REL-2, since it needs the sign-off run on the final
-database. PW-1 estimates the SRAM gates at 11.7 mW and the read register's gate
-at 0.85 mW of REL-1's 78.1 mW, which would leave about 65.6 mW against the goal
-of 66 mW. The standard-cell area after ECO round 2 is 7,170.6 um2 (REL-1: 7,199.1,
-goal 7,199), with round 3 still to add.
+The sign-off command's power check was run alone on a copy of the database that
+ECO round 2 wrote (``signoff run signoff/cxl_txll.toml --only power``, with
+``results`` pointing at that copy and the synthesis netlist). It simulated the
+sign-off workload on that netlist and passed with power_mw = 64.804, 17.1% under
+REL-1's 78.131 and under the goal of 66. It is a partial run on a database before
+round 3 and fill, not a sign-off. ``scripts/power_breakdown.py`` split it by the
+method of PW-1. The following table gives the groups that moved.
+
+===================================  ======  ======  ======
+Group (mW, TT, sign-off workload)    REL-1   REL-2   Change
+===================================  ======  ======  ======
+SRAM clock pins                      22.84   11.25   -11.59
+clock tree, core                     5.76    5.05    -0.71
+registers, clock pins                7.31    6.66    -0.65
+hold buffers                         1.25    0.94    -0.31
+clock tree to SRAMs                  0.16    0.08    -0.08
+clock dummy loads                    0.30    0.27    -0.03
+port buffers                         1.06    1.11    +0.05
+context and SRAM clock gates         0.00    0.02    +0.02
+other groups                         39.45   39.42   -0.03
+total                                78.13   64.80   -13.33
+===================================  ======  ======  ======
+
+The SRAM gates give back 11.6 mW, against PW-1's estimate of 11.7. The read
+register's gate gives back 0.65 mW on its flops' clock pins and most of the core
+tree's 0.71 mW, since its 512 flops now hang on a gated tree that stays still
+on the workload, against PW-1's estimate of 0.85 mW for both. The ECO's 83 hold
+buffers, against 652, give back part of the 0.31 mW. The standard-cell area after
+ECO round 2 is 7,170.6 um2 (REL-1: 7,199.1, goal 7,199), with round 3 still to add.
 
 The setup slack of the SRAM read paths into the read register, timed by
 ``make replay-path``'s script on each corner alone (the flow's extraction):
@@ -294,7 +318,8 @@ the macro's typical-only view.
   release 1.0, so ``make signoff`` on this commit fails rebuilt and record until
   a release 1.1 build is completed and its views and figures are committed.
 - Setup after ECO round 2 is -14.9 ps on the retry_event to slot_ready paths.
-- The goals on power_mw (66) and cell_area_um2 (7,199) have not been judged.
+- The goals on power_mw (66) and cell_area_um2 (7,199) have not been judged by a
+  sign-off run. The power check alone gave 64.804 mW on ECO round 2's database.
 - The clock tree stage's 860 extra hold buffers, and the 23 ps between gated and
   free registers, were not traced to a cause.
 - The SRAM hold margin left 19 routed misses at SRAM inputs, and scan inputs

@@ -68,8 +68,10 @@ incremental ECO route of 397 nets in 50 minutes, and 7,170.6 um2 of standard
 cells. Setup stood at -14.9 ps after round 2, on paths that Vt swaps cannot
 mend, and round 3 stopped in its timing repair with RSZ-0074 (no tree from the
 global routes of the failing paths' driver), which failed the ECO stage. There
-is no final database, GDS, view, power figure or sign-off run of release 1.1
-yet. The next work is that stop, the setup of the retry_event to slot_ready
+is no final database, GDS, view or sign-off run of release 1.1 yet. The
+sign-off command's power check, run alone on a copy of ECO round 2's database,
+gave 64.804 mW on the sign-off workload, 17.1% under REL-1's 78.1 mW (SRAM clock
+pins 11.25 mW against 22.84). The next work is that stop, the setup of the retry_event to slot_ready
 paths, and the full pass. The committed views in
 [handoff/](handoff/) and runs/signoff.csv are still release 1.0's. Those views
 were seen to rebuild in FP-5 and REL-1, and not in the build on another host
