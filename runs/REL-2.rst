@@ -334,3 +334,5 @@ the macro's typical-only view.
   path of shift setup at TT as rx_event[16] to slot_ready[2]$_SDFF_PN0_/D, an
   input port to the D pin of the slot_ready[2] register, which REL-1.rst's table
   shortened to "rx_event[16] to slot_ready[2]".
+- No layout picture of REL-2 was made, since it needs the final database. The
+  README keeps REL-1's.
