@@ -595,22 +595,22 @@ formal-abort_no_reset:
 	$(RING_MUTANT) build/formal/abort_no_reset 81 "holding & core_reset_seen & ~send" "holding & ~send" differ
 
 formal-waiting_reset:
-	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_reset 182 "1'b0" "1'b1" equal
+	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_reset 186 "1'b0" "1'b1" equal
 
 formal-waiting_reset_free:
-	$(RING_MUTANT) build/formal/waiting_reset_free 182 "1'b0" "1'b1" differ
+	$(RING_MUTANT) build/formal/waiting_reset_free 186 "1'b0" "1'b1" differ
 
 formal-waiting_stuck:
-	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_stuck 173 "access_done & waiting & request_seen" "access_done & request_seen" equal
+	CSR_DONE=1 $(RING_MUTANT) build/formal/waiting_stuck 177 "access_done & waiting & request_seen" "access_done & request_seen" equal
 
 formal-waiting_stuck_free:
-	$(RING_MUTANT) build/formal/waiting_stuck_free 173 "access_done & waiting & request_seen" "access_done & request_seen" differ
+	$(RING_MUTANT) build/formal/waiting_stuck_free 177 "access_done & waiting & request_seen" "access_done & request_seen" differ
 
 formal-data_ungated:
-	CSR_DONE=1 CSR_DATA=1 $(RING_MUTANT) build/formal/data_ungated 202 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" equal
+	CSR_DONE=1 CSR_DATA=1 $(RING_MUTANT) build/formal/data_ungated 206 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" equal
 
 formal-data_ungated_free:
-	CSR_DONE=1 $(RING_MUTANT) build/formal/data_ungated_free 202 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" differ
+	CSR_DONE=1 $(RING_MUTANT) build/formal/data_ungated_free 206 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" differ
 
 formal-request_after_acknowledge:
 	$(RING_MUTANT) build/formal/request_after_acknowledge 92 " & ~acknowledge_seen;" ";" equal

@@ -23,6 +23,10 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has one typical view for every corner, so it gets 10% in place of 5%.
+# The SRAM has one typical view for every corner, so it gets 10% in place of 5%,
+# on its delays and on its own setup and hold checks. A check derate scales
+# setup time by the late factor and hold time by the early one, so both are 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x128]

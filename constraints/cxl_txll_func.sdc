@@ -97,6 +97,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Each ring to core path ends on a synchronizer or on data that a synchronized handshake holds, so its wire is bounded to one core period.
+# The bound also keeps the skew between request and the ring reset under one core period, which the request synchronizer's two extra stages cover.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -119,8 +119,9 @@ module txll_pack #(
   logic [COUNT_WIDTH:0] slots_total;
   logic                 full_ready;
   logic                 partial_ready;
-  logic                 below_replay;
+  logic                 below_start;
   logic                 below_retry;
+  logic                 below_replay;
   logic                 below_credit;
   logic                 credit_high;
   logic                 credit_low;
@@ -134,13 +135,16 @@ module txll_pack #(
   assign full_ready    = (slots_total >= (COUNT_WIDTH+1)'(4)) && cx_room;
   assign partial_ready = !cx_accept && (cx_occupancy != '0) && (cx_occupancy < COUNT_WIDTH'(4)) && cx_room;
 
-  assign below_replay = cx_flit_ready && !cx_replay_now;
-  assign below_retry  = below_replay && !cx_retry_request;
-  assign below_credit = below_retry && !cx_credit_due;
+  // A retry request to send waits only for the first flit of a replay, so that
+  // replays restarted by the peer cannot hold it back.
+  assign below_start  = cx_flit_ready && !cx_replay_mark;
+  assign below_retry  = below_start && !cx_retry_request;
+  assign below_replay = below_retry && !cx_replay_now;
+  assign below_credit = below_replay && !cx_credit_due;
 
-  assign cx_take_replay        = cx_flit_ready && cx_replay_now;
-  assign cx_take_retry_request = below_replay && cx_retry_request;
-  assign credit_high           = below_retry && cx_credit_due;
+  assign cx_take_retry_request = below_start && cx_retry_request;
+  assign cx_take_replay        = (cx_flit_ready && cx_replay_mark) || (below_retry && cx_replay_now);
+  assign credit_high           = below_replay && cx_credit_due;
   assign take_full             = below_credit && full_ready;
   assign take_partial          = below_credit && !full_ready && partial_ready;
   assign credit_low            = below_credit && !full_ready && !partial_ready && cx_credit_pending;

@@ -409,13 +409,15 @@ module txll_retry (
   // ==========================================================================
   // CX: room in the region after the acks
   // ==========================================================================
+  logic room_plain;
   logic room_protocol;
   logic room_last;
   logic credit_room;
 
   // Acks only add room, so the count before them decides in most cycles and
   // the subtraction result is needed only near a full region
-  assign room_protocol = (now_outstanding <= size_now - 10'd2) || (ack_fits && (headroom_left[9:0] <= size_now - 10'd2));
+  assign room_plain    = now_outstanding <= size_now - 10'd2;
+  assign room_protocol = room_plain || (ack_fits && (headroom_left[9:0] <= size_now - 10'd2));
   assign room_last     = (now_outstanding <= size_now - 10'd1) || (ack_fits && (headroom_left[9:0] <= size_now - 10'd1));
   assign credit_room   = acks_nonzero ? room_last : room_protocol;
 
@@ -428,7 +430,8 @@ module txll_retry (
   // CX: next state of the link-cycle's link
   // ==========================================================================
   // Each value is formed for both outcomes of the late flit decision and
-  // selected at the end.
+  // selected at the end. A link-cycle that sends a retry request leaves a
+  // replay in progress where it is.
   logic [9:0] write_after;
   logic [9:0] outstanding_plus;
   logic [9:0] acks_gathered;
@@ -451,7 +454,7 @@ module txll_retry (
       next_write             = cx_take_numbered ? write_after : now_write;
       next_ack               = ack_moved;
       next_outstanding       = cx_take_numbered ? outstanding_plus : outstanding_acked;
-      next_replay_on         = cx_replay_read && replay_continues;
+      next_replay_on         = cx_take_retry_request ? now_replay_on : (cx_replay_read && replay_continues);
       next_received_acks     = 10'd0;
       next_received_retry    = 1'b0;
       next_headroom          = {2'b00, next_outstanding};
@@ -607,7 +610,10 @@ module txll_retry (
   assign in_hazard = !in_flit_ready || next_replay_on || retry_held || next_send_valid
                      || acks_due_next || credits_due_next || !room_next;
 
-  assign in_hazard_event = pin_retry || (pin_ack && !apply && retry_valid) || (pin_credit && (acks_reach || credits_reach));
+  // Over a stalled link-cycle an ack on the pins can push the gathered total past
+  // the outstanding count, which discards the acks that the room relied on.
+  assign in_hazard_event = pin_retry || (pin_ack && !apply && (retry_valid || !room_plain))
+                           || (pin_credit && (acks_reach || credits_reach));
 
   // ==========================================================================
   // Status

@@ -149,7 +149,11 @@ module txll_ring (
   logic request_seen;
   logic ring_reset_seen;
 
-  txll_sync #(.WIDTH(1)) u_request_sync (
+  // The request takes two stages more than the ring reset view. Both can rise
+  // at one ring_clk edge, and the core side must see the reset no later than
+  // the request (wire skew under one core_clk period, and one edge more in
+  // either synchronizer).
+  txll_sync #(.WIDTH(1), .STAGES(4)) u_request_sync (
     .clk (core_clk),
     .rst (1'b0),
     .d   (request),

@@ -202,12 +202,18 @@ module txll_sched #(
   assign room_x16     = (beat_case & (in_hazard_event ? room_stalled : room_quiet)) != 6'b000000;
   assign ready_next   = link_open && flit_ready[target] && (follows_in ? room_x16 : room_other);
 
+  logic [3:0] ready_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_ready <= 4'b0000;
+      ready_q <= 4'b0000;
     end else begin
-      slot_ready <= ready_next ? (4'b0001 << target) : 4'b0000;
+      ready_q <= ready_next ? (4'b0001 << target) : 4'b0000;
     end
   end
+
+  // The register keeps its value into the first cycle of a core reset, where
+  // the synchronized reset masks it, so that no beat is taken as the reset clears.
+  assign slot_ready = rst ? 4'b0000 : ready_q;
 
 endmodule

@@ -1,9 +1,10 @@
 // ============================================================================
-// txll_sync.sv  Two-flop synchronizer
+// txll_sync.sv  Flop synchronizer
 // ============================================================================
 
 module txll_sync #(
   parameter int               WIDTH       = 1,
+  parameter int               STAGES      = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -25,6 +26,24 @@ module txll_sync #(
     end
   end
 
-  assign q = stage2;
+  // Stages past the second only delay the synchronized value
+  if (STAGES > 2) begin : gen_delay
+    logic [STAGES-3:0][WIDTH-1:0] delay;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        delay <= {(STAGES-2){RESET_VALUE}};
+      end else begin
+        delay[0] <= stage2;
+        for (int i = 1; i < STAGES - 2; i++) begin
+          delay[i] <= delay[i-1];
+        end
+      end
+    end
+
+    assign q = delay[STAGES-3];
+  end else begin : gen_direct
+    assign q = stage2;
+  end
 
 endmodule
