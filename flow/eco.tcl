@@ -131,6 +131,19 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# A later round routes every net globally again first. In REL-2, round 3's
+# repair_timing stopped on its first move with RSZ-0074 (a global route that
+# reached one pin of u_retry.retry_event's output net), on the global routes
+# that round 1's incremental session had left and round 2's Vt swaps had
+# not updated.
+if {$round > 1} {
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $results/6_eco_${round}_congestion_fresh.rpt
+}
+
 global_route -start_incremental
 # A whole-block route moves the wire load of nets near the slew limit by up
 # to 10%, and a changed net is timed on the placement estimate until it is
