@@ -137,9 +137,10 @@ module txll_pack #(
 
   // A retry request to send waits only for the first flit of a replay, so that
   // replays restarted by the peer cannot hold it back.
+  // cx_replay_now includes the mark, so below_replay skips a level
   assign below_start  = cx_flit_ready && !cx_replay_mark;
   assign below_retry  = below_start && !cx_retry_request;
-  assign below_replay = below_retry && !cx_replay_now;
+  assign below_replay = cx_flit_ready && !cx_retry_request && !cx_replay_now;
   assign below_credit = below_replay && !cx_credit_due;
 
   assign cx_take_retry_request = below_start && cx_retry_request;

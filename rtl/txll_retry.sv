@@ -430,12 +430,16 @@ module txll_retry (
   // CX: next state of the link-cycle's link
   // ==========================================================================
   // Each value is formed for both outcomes of the late flit decision and
-  // selected at the end. A link-cycle that sends a retry request leaves a
-  // replay in progress where it is.
+  // selected at the end.
   logic [9:0] write_after;
   logic [9:0] outstanding_plus;
   logic [9:0] acks_gathered;
 
+  // A replay in progress stays on over a link-cycle that sends a retry request.
+  // The late retry_good selects last, as in the replay start itself.
+  logic replay_kept;
+
+  assign replay_kept      = now_replay_on && (cx_retry_request || (replay_after != now_write));
   assign write_after      = now_write + 10'd1;
   assign outstanding_plus = outstanding_acked + 10'd1;
   assign acks_gathered    = saturate(ack_total);
@@ -454,7 +458,7 @@ module txll_retry (
       next_write             = cx_take_numbered ? write_after : now_write;
       next_ack               = ack_moved;
       next_outstanding       = cx_take_numbered ? outstanding_plus : outstanding_acked;
-      next_replay_on         = cx_take_retry_request ? now_replay_on : (cx_replay_read && replay_continues);
+      next_replay_on         = retry_good ? (!retry_at_write && replay_continues) : replay_kept;
       next_received_acks     = 10'd0;
       next_received_retry    = 1'b0;
       next_headroom          = {2'b00, next_outstanding};
