@@ -89,6 +89,8 @@ check link_repeated_request txll_link.m "replay mark with no retry request outst
   "  SINGLE_REQUEST    : true;" "  SINGLE_REQUEST    : false;"
 check link_no_timeout txll_link.m "deadlock" \
   "  RECEIVER_TIMEOUT  : true;" "  RECEIVER_TIMEOUT  : false;"
+check link_replay_first txll_link.m "replay mark with no retry request outstanding" \
+  "  PAUSE_REPLAY      : true;" "  PAUSE_REPLAY      : false;"
 
 # ----------------------------------------------------------------------------
 # Pipeline model and its counterexamples

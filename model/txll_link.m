@@ -7,10 +7,12 @@
 -- each way with 2 credits, 2-entry channels, 2 CRC errors in all and 2-bit
 -- slot tags. The retry region is one entry per sequence number, defined only
 -- while in use, which equals base plus sequence modulo size when the size
--- divides 1024. A receiver timeout fires only once its request can no longer
--- be answered. The two ends are a scalarset and sequence numbers are moved
--- down to the acknowledgment pointer after each link-cycle; both only merge
--- states that differ by a rotation or by swapping the ends.
+-- divides 1024. A receiver times out once its request and the first flit of
+-- the replay answering it are no longer in flight, or once its transmitter has
+-- held the request past the bound of the retry rules. The two ends are a
+-- scalarset and sequence numbers are moved down to the acknowledgment pointer
+-- after each link-cycle; both only merge states that differ by a rotation or by
+-- swapping the ends.
 
 const
   REGION            : 3;
@@ -26,6 +28,7 @@ const
   FULL_REGION_RULE  : true;
   SINGLE_REQUEST    : true;
   RECEIVER_TIMEOUT  : true;
+  PAUSE_REPLAY      : true;
 
 type
   EndId   : scalarset(2);
@@ -78,6 +81,7 @@ type
     -- receiver
     expect        : Seq;
     waiting       : boolean;
+    overdue       : boolean;
   end;
 
 var
@@ -153,15 +157,15 @@ begin
   return false;
 end;
 
--- A request of end i can still be answered while it is queued at either
--- end, on the wire, or while the peer replays or its replay mark is on the
--- wire back.
+-- A request of end i is in flight while it is queued at either end or on the
+-- wire, and its answer while the peer still has to send the first flit of the
+-- replay or that flit is on the wire back.
 function request_open(i : EndId) : boolean;
 begin
   return link[i].retry_out_set
        | wire_holds_request(i)
        | link[peer(i)].retry_in_set
-       | link[peer(i)].replaying
+       | (link[peer(i)].replaying & link[peer(i)].replay_mark)
        | wire_holds_replay_mark(peer(i));
 end;
 
@@ -328,6 +332,7 @@ end;
 procedure start_wait(i : EndId);
 begin
   link[i].waiting := true;
+  link[i].overdue := false;
   link[i].retry_out_set := true;
   link[i].retry_out := link[i].expect;
 end;
@@ -375,6 +380,7 @@ begin
     elsif rx.waiting then
       if flit.replay then
         rx.waiting := false;
+        rx.overdue := false;
         if flit.kind != REPLAY_START then
           accept_numbered(i, flit);
         end;
@@ -417,11 +423,15 @@ ruleset i : EndId do
   ==>
   var
     flit : Flit;
+    replay_start : boolean;
+    request_held : boolean;
   begin
     apply_events(i);
     alias tx : link[i] do
       undefine flit;
-      if tx.replaying then
+      replay_start := tx.replaying & tx.replay_mark;
+      request_held := tx.retry_out_set;
+      if tx.replaying & (replay_start | !tx.retry_out_set | !PAUSE_REPLAY) then
         send_replay(i);
       elsif tx.retry_out_set then
         flit.kind := RETRY_REQUEST;
@@ -441,6 +451,12 @@ ruleset i : EndId do
         store_and_send(i, flit);
       elsif credit_ack_any(i) then
         send_credit_ack(i);
+      end;
+
+      -- A request to send may wait only for the first flit of a replay. Past
+      -- that its delay has no bound, so the receiver's timer may run out.
+      if request_held & tx.retry_out_set & !replay_start then
+        tx.overdue := true;
       end;
     end;
     rebase(i);
@@ -479,7 +495,7 @@ ruleset i : EndId do
   end;
 
   rule "receiver timeout"
-    RECEIVER_TIMEOUT & link[i].waiting & !request_open(i)
+    RECEIVER_TIMEOUT & link[i].waiting & (link[i].overdue | !request_open(i))
   ==>
   begin
     start_wait(i);
@@ -510,6 +526,7 @@ begin
     link[i].credit_out := 0;
     link[i].expect := 0;
     link[i].waiting := false;
+    link[i].overdue := false;
     undefine wire[i];
     wire[i].count := 0;
   end;
@@ -558,3 +575,16 @@ cover "credit flit without acknowledgments"
 
 cover "both regions full"
   forall i : EndId do in_use(i) = REGION end;
+
+cover "replay paused for a retry-request flit"
+  exists i : EndId do
+    link[i].replaying & !link[i].replay_mark
+    & exists k : 0..QUEUE-1 do
+        k + 1 = wire[i].count & wire[i].flits[k].kind = RETRY_REQUEST
+      end
+  end;
+
+cover "receiver timeout while a replay goes on"
+  exists i : EndId do
+    link[i].waiting & !request_open(i) & link[peer(i)].replaying
+  end;

@@ -210,10 +210,12 @@ begin
   cycle.take := 0;
   if !flit_ready then
     cycle.kind := NO_FLIT;
-  elsif schedule.replaying then
+  elsif schedule.replaying & schedule.mark then
     cycle.kind := REPLAY;
   elsif schedule.retry_send then
     cycle.kind := RETRY_FLIT;
+  elsif schedule.replaying then
+    cycle.kind := REPLAY;
   elsif schedule.credit_due & room(true) then
     cycle.kind := CREDIT_ACK;
   elsif schedule.slots + beat >= 4 & room(false) then
@@ -735,6 +737,9 @@ cover "retry request answered by a replay-start flit"
 
 cover "replay started with flit_ready low"
   pk.kind = NO_FLIT & pk.restart;
+
+cover "replay paused for a retry-request flit"
+  cx.kind = RETRY_FLIT & schedule.replaying;
 
 cover "region full"
   distance(context.ack, context.write) = REGION;
