@@ -64,7 +64,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=request_priority",
+      "+test=discarded_acks",
+      "+test=reset_start"
     ]
   },
   "spec": "doc/interface.rst",
