@@ -88,6 +88,9 @@ L2     a corrupted first replayed flit deadlocks a     test=errors, CASE lost_re
        receiver without a timeout
 L3     without the full-region rule both ends fill     test=errors, CASE last_entry
        their last entry and deadlock
+L4     every replay flit ahead of a retry request to   test=request_priority,
+       send holds it back, and the peer's timeout      CASE request_over_restarts
+       brings a second replay
 P1     HELD_SLOTS 3 drops a slot when a retry request  test=stress, CASE held_three_strand
        strands a beat on three packed slots
 P2     slot_ready that counts its own link-cycle's     test=stress, CASE two_strands
@@ -123,3 +126,31 @@ No  Severity  Failing case                                 Fix                  
               and the read register unclocked while the                                                     cycles)
               chains shift
 ==  ========  ===========================================  ===============================================  ==========================
+
+5. Faults after release 1.1's first build
+=========================================
+
+Five faults were found in the RTL and constraints after REL-2, each with the
+input that showed it. Each fix came with a test that fails on the RTL or
+constraints before it. The following table lists them.
+
+==  ========  ===========================================  ===============================================  ==============================
+No  Severity  Failing case                                 Fix                                              Test or run
+==  ========  ===========================================  ===============================================  ==============================
+20  serious   retry requests received every few flits      a retry request to send waits only for a         test=request_priority
+              restart the replay, and a retry request to   link-cycle that starts or restarts a replay      (CASE request_over_restarts),
+              send waits behind them without bound, so     (interface sections 4.3 and 5.4)                 the bound in every run,
+              the peer's timeout brings a second replay                                                     model case L4
+21  serious   x16, an acknowledgment total discarded over  such an acknowledgment is a hazard for           test=discarded_acks
+              a stall takes away the room that slot_ready  slot_ready also when the room rests on the
+              counted on, and a slot is lost               acknowledgments gathered (section 3.1)
+22  moderate  slot_ready keeps its value into the first    slot_ready masked by the synchronized reset      test=reset_start, and the
+              cycle of a core reset, so a beat accepted    (section 8.1)                                    reset check of every run
+              at the reset's first clearing edge is lost
+23  moderate  a ring write taken as the ring reset starts  the request synchronizer has two stages more     make ring-skew,
+              is executed when the reset's crossing wire   than the ring reset view (section 6.3)           make test-ring-skew
+              is slower than the request's
+24  moderate  the SRAM's own setup and hold checks get     set_timing_derate -cell_check 1.10, early and    sign-off timing of the
+              none of the 10% that its typical-only view   late, on the SRAM                                new layout
+              is said to carry
+==  ========  ===========================================  ===============================================  ==============================

@@ -362,9 +362,10 @@ flit_ready also blocks the slot beat of that link-cycle.
 ==============
 
 fakeram_256x128 has a typical view only. The flow and the sign-off command read
-that view at SS, TT and FF, and the constraints derate the SRAM cells by 10%
-(0.90 early, 1.10 late) in place of the 5% of every other cell. The figures that
-rest on that view are estimates:
+that view at SS, TT and FF. The constraints derate the SRAM's delays by 10% (0.90
+early, 1.10 late) in place of the 5% of every other cell, and its own setup and
+hold checks by 10% (1.10 on both, so the 50 ps of every input become 55 ps). The
+figures that rest on that view are estimates:
 
 - timing of paths through the SRAMs,
 - the SRAM clock pin arrivals of section 6.2,

@@ -80,27 +80,32 @@ when it has a frame position and its bit in LINK_ENABLE is set.
 -------------
 
 A beat is accepted in cycle t when slot_valid is high and slot_ready[slot_link] is
-high in cycle t. slot_ready is registered. In cycle t at most one bit is high, that
+high in cycle t. slot_ready is registered, and is low in every cycle of a core reset
+(section 8.1). In cycle t at most one bit is high, that
 of the link that owns cycle t's frame position. It is high exactly when that link
 is present and enabled, the core is out of reset, flit_ready allows the link-cycle
 (section 4.3) and the link has room for a whole beat. slot_next_link is registered
 and names the link of the frame position of cycle t + 1, so the transaction layer
 can register its choice of link one cycle ahead.
 
-Each link stores up to nine slots, three packed and six held (HELD_SLOTS). A link
-has room for a beat in its link-cycle when it holds at most five slots at the start
-of that link-cycle, so that a beat of four slots still fits when a retry request
-in the same cycle strands it (section 5.3). The slots held are those accepted and
-not yet sent in a protocol flit of an earlier link-cycle.
+Each link stores up to HELD_SLOTS + 3 slots, three packed and HELD_SLOTS held (six
+by default). A link has room for a beat in its link-cycle when it holds at most
+HELD_SLOTS - 1 slots at the start of that link-cycle, so that a beat of four slots
+still fits when a retry request in the same cycle strands it (section 5.3). The
+slots held are those accepted and not yet sent in a protocol flit of an earlier
+link-cycle.
 
 In x16, slot_ready for link-cycle t + 1 is formed in cycle t, before link-cycle t
 has chosen its flit. The four or fewer slots of a protocol flit formed in
 link-cycle t then count as sent only when that flit did not depend on the event of
 cycle t. That is the case when link-cycle t would also form a protocol flit with no
 event taken in cycle t, and the event taken in cycle t for link 0 is neither a
-retry request (received or to send) nor an acknowledgment while a retry request
-received in an earlier, stalled link-cycle is still pending. Otherwise those slots
-count as held for slot_ready of link-cycle t + 1 alone.
+retry request (received or to send) nor an acknowledgment after a stalled
+link-cycle. Such an acknowledgment counts only while a retry request received is
+still pending, or while the region has room for a protocol flit only through the
+acknowledgments gathered over the stall, since a total above the outstanding count
+is discarded (section 5.2). Otherwise those slots count as held for slot_ready of
+link-cycle t + 1 alone.
 
 slot_ready does not depend on slot_valid. A beat with slot_valid high for a link
 whose slot_ready bit is low is not accepted and must be held or withdrawn by the
@@ -185,8 +190,11 @@ A link-cycle carries at most one flit. The first of the following that applies
 decides it.
 
 1. flit_ready[L] was low in the cycle before the link-cycle: no flit.
-2. A replay is in progress: the next flit of the replay.
-3. A retry request to send is pending: a retry-request flit.
+2. A retry request received is applied in this link-cycle (section 5.3): the first
+   flit of its replay, or a replay-start flit. Otherwise, a replay is in progress
+   and no retry request to send is pending: the next flit of the replay.
+3. A retry request to send is pending: a retry-request flit. A replay in progress
+   resumes in the next link-cycle with the flit it would have sent.
 4. The pending acknowledgment count has reached the acknowledgment threshold, or
    the pending credit count the credit threshold, and the region has room for a
    credit and acknowledgment flit: that flit.
@@ -297,7 +305,8 @@ the link's own cycle therefore turns that same link-cycle into a replay.
 A retry request for sequence number S with S not equal to W starts a replay of the
 flits S to W - 1 from the retry buffer, one per link-cycle, the first of them with
 the replay bit set. The replay has priority over every other flit of the link
-(section 4.3), so no new numbered flit is sent until the replay ends. A retry
+except a retry-request flit (section 4.3), so no new numbered flit is sent until
+the replay ends. A retry
 request for S equal to W is answered with one replay-start flit, which is not
 numbered and reads no buffer entry, and the next numbered flit is S.
 
@@ -315,12 +324,21 @@ rules, because the replay bit carries no sequence number and neither a retry-req
 flit nor the first replayed flit is itself replayed.
 
 - It presents at most one retry request to send (kind 3) until a flit with the
-  replay bit has arrived or its timeout, longer than the round trip, has passed. A
-  flit with the replay bit that arrives with no request outstanding is an error.
+  replay bit has arrived or its timeout has passed. The timeout must be longer than
+  the round trip plus the bound below. A flit with the replay bit that arrives with
+  no request outstanding is an error.
 - It repeats its retry request when no flit with the replay bit has arrived within
   that timeout. The transmitter restarts a replay on a repeated request.
 - It passes every retry-request flit with a good CRC on as a retry request received
   (kind 2) in every state, also while it drops flits waiting for a replay.
+
+A retry request to send taken in cycle t is sent in the first link-cycle, from the
+one that applies it (section 5.2), that flit_ready allows and that does not start or
+restart a replay. With flit_ready high and no retry requests received for the link
+in two of its consecutive link-cycles, the retry-request flit leaves by cycle
+t + 2P + 5, where P is the spacing of the link's link-cycles (1 in x16, 2 for an x8
+link, 4 for an x4 link). A peer that keeps these rules sends at most one retry
+request per round trip, so this holds on a working link.
 
 Because credit and acknowledgment flits are numbered, two enabled idle ends keep
 exchanging one acknowledgment-only flit per round trip. A link is stopped by
@@ -335,10 +353,17 @@ replays until its region is empty and no replay is pending. It sends no credit a
 acknowledgment flit and no retry request, and it takes no new numbered flit once its
 slots have left. A retry request to send that is pending when the link is disabled
 is kept, and it is sent by rule 3 of section 4.3 once the link is enabled again.
-The following events are dropped, counted in DROP_COUNT and flagged in
-STATUS.event_dropped: every event for an absent link, kinds 3 and 4 for a disabled
-link, kinds 1 and 2 for a disabled link whose region is empty with no replay
-pending, and kinds 5 to 7.
+Pending acknowledgment and credit counts are kept while the link is disabled and
+are returned once it is enabled again. The following events are dropped, counted
+in DROP_COUNT and flagged in STATUS.event_dropped: every event for an absent link,
+kinds 3 and 4 for a disabled link, kinds 1 and 2 for a disabled link whose region
+is empty with no replay pending, and kinds 5 to 7.
+
+A LINK_ENABLE write executed in core_clk cycle t (the register reads the new value
+from cycle t + 1) applies to the flit choice of the link-cycles issued from cycle t,
+to the drop rules above for events taken from cycle t + 1, and to slot_ready from
+cycle t + 2. slot_ready of cycle t + 1, in x16 with its projection of link-cycle t,
+still follows the old value.
 
 6. Ring
 =======
@@ -376,13 +401,15 @@ as follows.
 
 A taken request crosses to core_clk, is executed on the registers, and its response
 crosses back. A response copies the write bit and the address of its request.
-Writes answer with the data written, reads with the register value. A request to an
-unmapped address, and a refused mode write, answer with the error bit set, and an
-unmapped read with data zero. A write to a read-only register or bit is ignored and
-answered without error. The node holds one request from consumption until its
-response has left. One access takes about five ring_clk cycles from consumption to
-the response beat, and the node can take the next request about three cycles after
-that.
+Writes answer with the request's 32 data bits, also when the write is refused or
+ignored. Reads answer with the register value. A request to an unmapped address,
+and a refused mode write, answer with the error bit set, and an unmapped read with
+data zero. A write to a read-only register or bit is ignored and answered without
+error. The node holds one request from consumption until its response has left.
+The response leaves at the first ring_clk edge, from the sixth after the one that
+consumed the request (the seventh where the handshake meets a synchronizer's
+capture window), at which ring_in brings no beat. The node takes the next request from the
+edge after the one that sent its response.
 
 6.3 Resets on the ring
 ----------------------
@@ -392,9 +419,10 @@ answered with an error response with data zero, also when its success response w
 ready but not yet sent. It stays an error response when passing beats keep it from
 leaving until after the core reset has ended. The ring side sees the core reset
 through a synchronizer, so a request taken up to three ring_clk cycles after
-core_rst_n rises can still be answered with an error. An error response means that
-the access has no lasting effect: it was not executed, or the core reset that
-caused the error cleared the register again.
+core_rst_n rises can still be answered with an error. A success response can still
+leave up to the fourth ring_clk edge after core_rst_n falls. An error response
+means that the access has no lasting effect: it was not executed, or the core reset
+that caused the error cleared the register again.
 
 From the third ring_clk edge after ring_rst_n falls until the second edge after it
 rises, the node takes no beat, ring_out_valid is low, and the core side drops any
@@ -441,8 +469,10 @@ Bit    Name              Access  Meaning
 2      retry_discarded   W1C     a retry request was discarded
 3      event_dropped     W1C     an event was dropped
 11:8   region_empty      RO      per link: every stored flit acknowledged
-15:12  replay_active     RO      per link: a replay is pending or in progress
-16     idle              RO      pipeline and every context empty, nothing pending
+15:12  replay_active     RO      per link: a retry request received and not yet
+                                 applied, or a replay in progress
+16     idle              RO      pipeline and every context empty, nothing pending,
+                                 pending acknowledgment and credit counts included
 =====  ================  ======  ==================================================
 
 7.2 Thresholds
@@ -462,12 +492,15 @@ new value, so the rules of sections 3.1 and 3.2 hold across the write.
 7.3 Mode change
 ---------------
 
-A MODE write is carried out only when every link is disabled, every region is
-empty, no replay or retry request is pending, every context is empty and the
-pipeline is empty (STATUS.idle with region_empty all set). It then clears every
-context, pointer, sequence number and event accumulator in one cycle. A MODE write
-at any other time changes nothing, sets STATUS.mode_refused and answers with the
-error bit. A write of the current mode follows the same rule.
+A MODE write is carried out only when every LINK_ENABLE bit is clear, those of
+absent links included, every region is empty, no replay or retry request is
+pending, every context is empty and the pipeline is empty (STATUS.idle with
+region_empty all set). It then clears every context, pointer, sequence number and
+event accumulator in one cycle. Pending acknowledgment and credit counts keep
+STATUS.idle low, so a link that holds them is enabled to return them before the
+mode change. A MODE write at any other time changes nothing, sets
+STATUS.mode_refused and answers with the error bit. A write of the current mode
+follows the same rule.
 
 8. Resets
 =========
@@ -478,10 +511,13 @@ error bit. A write of the current mode follows the same rule.
 core_rst_n is synchronized to core_clk by two flops and resets the core logic
 synchronously. It must be held low for at least 25 ns (five ring_clk periods), so
 that the ring side sees it and every clock gate, pipeline stage and crossing is
-cleared. The core logic leaves reset at the second rising edge of core_clk after
-core_rst_n rises. From the third rising edge on, rx_event is taken and slot_ready
-can be high. During the core reset slot_ready and flit_valid are low, rx_event is
-ignored and ring requests are answered with an error.
+cleared. The core logic is in reset from the second rising edge of core_clk after
+core_rst_n falls. From that edge slot_ready is low and rx_event is ignored, and
+from the third edge flit_valid is low, so a flit formed before the reset can still
+leave in the cycle after the second edge. The core logic leaves reset at the second
+rising edge of core_clk after core_rst_n rises. From the third rising edge on,
+rx_event is taken and slot_ready can be high. During the core reset ring requests
+are answered with an error.
 
 The core reset clears every context, pointer, sequence number, accumulator and
 register to its reset value. The ring keeps forwarding beats.

@@ -290,8 +290,9 @@ workload's activity, and the figure stands in the README with its run.
 ================
 
 At SS, 0.63 V and 100 C, the period of 941 ps loses 28 ps of setup uncertainty and
-5% OCV on cells and nets, and the SRAM's typical-only view is derated by 10%. The
-following table derives the main budgets.
+5% OCV on cells and nets, and the SRAM's typical-only view is derated by 10% on its
+delays and on its setup and hold checks. The following table derives the main
+budgets.
 
 ===============================  ==================================================  ========
 Path                             Derivation                                          Budget

@@ -83,8 +83,14 @@ reason = "each domain receives the other's synchronized reset state through a tw
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.request", "u_ring.acknowledge"]
-reason = "request and acknowledge of the ring access handshake, each through a two-flop synchronizer"
+from   = ["u_ring.request"]
+stages = 4
+reason = "request of the ring access handshake, through four flops, two more than the ring reset view, so that the core side sees a ring reset no later than a request raised at the same ring_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.acknowledge"]
+reason = "acknowledge of the ring access handshake, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
