@@ -32,7 +32,8 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 .PHONY: all kit synth floorplan pdn global_place place cts grt route eco finish gds handoff signoff ci check check-kit check-floorplan \
         test test-kit test-guards test-checks test-scan scan-shift four-state check-slvt pins early model function formal clean signoff-own FORCE \
         check-model test-handoff scan-enable datasheet test-datasheet replay-count test-replay-count \
-        replay-count-netlist test-replay-count-netlist bank-gate test-bank-gate replay-path hold-shift
+        replay-count-netlist test-replay-count-netlist bank-gate test-bank-gate replay-path hold-shift \
+        ring-skew test-ring-skew
 .DELETE_ON_ERROR:
 
 all: place
@@ -376,6 +377,11 @@ four-state: $(SIM_NETLIST)
 bank-gate:
 	scripts/bank_gate.sh $(CHECKS)/bank_gate
 
+# Ring write taken as the ring reset starts, swept over the skew of the two
+# crossing wires and the core_clk phase
+ring-skew:
+	taskset -c $(FLOW_CPUS) scripts/ring_skew.sh $(CHECKS)/ring_skew
+
 # Setup slack of the SRAM read paths into the read register, each corner
 # timed alone on the final extraction
 replay-path: $(RESULTS)/6_final.odb
@@ -418,7 +424,7 @@ endef
 CHECK_FLOORPLAN = FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(TESTS)/$(1).odb $(OPENROAD) scripts/check_floorplan.tcl
 GUARD = CASE=tests/cases/$(1) GUARD_DB=$(PLACED_DB) $(OPENROAD) scripts/guard_case.tcl
 
-test: test-kit test-guards test-checks test-scan test-replay-count test-bank-gate
+test: test-kit test-guards test-checks test-scan test-replay-count test-bank-gate test-ring-skew
 
 test-kit: $(KIT)/lef.list
 	$(call expect_failure,kit_withdrawn_check,scripts/check_kit.sh $(KIT) tests/cases/withdrawn_sram.v,instantiates fakeram7_256x256)
@@ -474,6 +480,14 @@ test-bank-gate:
 	done
 	$(call expect_failure,bank_gate_open,RTL_ROOT=$(TESTS)/bank_gate_open scripts/bank_gate.sh $(TESTS)/bank_gate_open/out,bank_gate: FAIL)
 	$(call expect_failure,bank_gate_other_bank,RTL_ROOT=$(TESTS)/bank_gate_other_bank scripts/bank_gate.sh $(TESTS)/bank_gate_other_bank/out,bank_gate: FAIL)
+
+# A copy of the RTL whose request synchronizer has two stages, as many as the
+# ring reset view
+test-ring-skew:
+	@rm -rf $(TESTS)/ring_two_stages && mkdir -p $(TESTS)/ring_two_stages && cp -r rtl $(TESTS)/ring_two_stages/ && \
+	  sed -i -f tests/cases/ring_request_two_stages.sed $(TESTS)/ring_two_stages/rtl/txll_ring.sv && \
+	  ! cmp -s rtl/txll_ring.sv $(TESTS)/ring_two_stages/rtl/txll_ring.sv
+	$(call expect_failure,ring_skew_two_stages,RTL_ROOT=$(TESTS)/ring_two_stages taskset -c $(FLOW_CPUS) scripts/ring_skew.sh $(TESTS)/ring_two_stages/out,failing points)
 
 # ----------------------------------------------------------------------------
 # REPLAY_COUNT through bit 15 and saturation, a bench run of its own
@@ -532,7 +546,7 @@ FINAL_CHECKS := PLACED_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(RESULTS)/6_final.
 
 signoff-own: $(RESULTS)/6_final.odb
 	status=0; \
-	for target in check-floorplan check-slvt check-kit scan-shift four-state bank-gate replay-path check-model test-handoff; do \
+	for target in check-floorplan check-slvt check-kit scan-shift four-state bank-gate ring-skew replay-path check-model test-handoff; do \
 	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$target || status=1; \
 	done; \
 	scripts/check_kit.sh $(KIT) $(RESULTS)/6_final.v || status=1; \
@@ -572,7 +586,6 @@ FORMAL_CASES := abort_holding \
                 data_ungated \
                 data_ungated_free \
                 request_after_acknowledge \
-                request_after_acknowledge_free \
                 sched_overflow \
                 sched_overflow_threshold \
                 sched_overflow_acks \
@@ -612,11 +625,11 @@ formal-data_ungated:
 formal-data_ungated_free:
 	CSR_DONE=1 $(RING_MUTANT) build/formal/data_ungated_free 206 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" differ
 
+# With four request stages the core side can still hold acknowledge when the
+# ring side raises the next request, so this term now changes the outputs and
+# the proof must find the difference under the specification's clocks.
 formal-request_after_acknowledge:
-	$(RING_MUTANT) build/formal/request_after_acknowledge 92 " & ~acknowledge_seen;" ";" equal
-
-formal-request_after_acknowledge_free:
-	FREE_CLOCKS=1 $(RING_MUTANT) build/formal/request_after_acknowledge_free 92 " & ~acknowledge_seen;" ";" differ
+	$(RING_MUTANT) build/formal/request_after_acknowledge 92 " & ~acknowledge_seen;" ";" differ
 
 # Held-slot bound of txll_sched inside the core pipeline, every input free after
 # reset: no accepted slot past the nine positions ("overflow"), and no x16
@@ -645,7 +658,7 @@ formal-sched_clear_threshold:
 formal-sched_clear_acks:
 	$(SCHED_HELD) build/formal/sched_clear_acks fails THRESHOLD_IDLE UNDO_HEADROOM
 
-ci: function replay-count bank-gate formal place check test early
+ci: function replay-count bank-gate ring-skew formal place check test early
 
 clean:
 	rm -rf $(RESULTS) $(KIT) $(TESTS)

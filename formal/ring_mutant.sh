@@ -27,6 +27,14 @@ if out.count('module txll_ring (') != 1:
 open(dst, 'w').write(out.replace('module txll_ring (', 'module txll_ring_mutant (', 1))
 print(f"mutant: line {line}: {lines[line - 1].strip()}")
 PY
+# Yosys's own Verilog reader can't take txll_sync's packed delay array, so
+# each copy is elaborated by read_slang and flattened into plain Verilog.
+for top in txll_ring:txll_ring.sv:gold.v txll_ring_mutant:mutant.sv:gate.v; do
+  IFS=: read -r module source netlist <<< "$top"
+  yosys -q -p "read_slang --top $module $work/txll_sync.sv $work/$source; hierarchy -top $module; proc; flatten; opt_clean; write_verilog -noattr $work/$netlist" \
+    || { echo "ring_mutant: $module not elaborated" >&2; exit 1; }
+done
+
 if [ "${FREE_CLOCKS:-0}" = 1 ]; then
   sed -i 's/^read_verilog -sv -formal /read_verilog -sv -formal -DFREE_CLOCKS /' "$work/ring_miter.sby"
   grep -q -- '-DFREE_CLOCKS' "$work/ring_miter.sby" || { echo "ring_mutant: define not set" >&2; exit 1; }
