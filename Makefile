@@ -625,9 +625,11 @@ formal-data_ungated:
 formal-data_ungated_free:
 	CSR_DONE=1 $(RING_MUTANT) build/formal/data_ungated_free 206 "if (answer) begin" "core_response_data <= access_read_data; if (answer) begin" differ
 
-# With four request stages the core side can still hold acknowledge when the
-# ring side raises the next request, so this term now changes the outputs and
-# the proof must find the difference under the specification's clocks.
+# With four request stages the core side lowers acknowledge five core_clk
+# edges after request falls, 4,705 ps, against a ring_clk period of 5 ns. The
+# miter's ring periods start at 4.705 ns, so there the mutant raises the next
+# request early and the proof must find the difference. At the specification's
+# 5 ns the margin is 295 ps, so the mutant is not seen in RTL simulation.
 formal-request_after_acknowledge:
 	$(RING_MUTANT) build/formal/request_after_acknowledge 92 " & ~acknowledge_seen;" ";" differ
 

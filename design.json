@@ -56,18 +56,15 @@
       "+test=workload",
       "+test=modes",
       "+test=stress +seed=2 +ready",
-      "+test=wrap +retry +held",
+      "+test=wrap +retry +held +priority +discard",
       "+test=errors +saturate +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring +saturate",
-      "+test=resets +crossing +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +crossing +reset_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=request_priority",
-      "+test=discarded_acks",
-      "+test=reset_start"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
