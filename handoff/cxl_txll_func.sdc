@@ -44,9 +44,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has one typical view for every corner, so it gets 10% in place of 5%.
+# The SRAM has one typical view for every corner, so it gets 10% in place of 5%,
+# on its delays and on its own setup and hold checks. A check derate scales
+# setup time by the late factor and hold time by the early one, so both are 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -60,10 +64,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists corner] || $corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading this file"
 }
-set core_late   [dict get {ss 324.31 tt 243.03 ff 198.77} $corner]
-set core_early  [dict get {ss 281.89 tt 212.12 ff 171.64} $corner]
-set ring_late   [dict get {ss 95.44 tt 69.91 ff 55.37} $corner]
-set ring_early  [dict get {ss 82.13 tt 60.07 ff 47.68} $corner]
+set core_late   [dict get {ss 322.35 tt 241.90 ff 195.58} $corner]
+set core_early  [dict get {ss 275.09 tt 206.73 ff 169.61} $corner]
+set ring_late   [dict get {ss 95.93 tt 70.32 ff 55.74} $corner]
+set ring_early  [dict get {ss 82.49 tt 60.31 ff 47.96} $corner]
 set core_half    [expr {0.5 * $core_period}]
 set ring_half    [expr {0.5 * $ring_period}]
 
@@ -128,6 +132,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Each ring to core path ends on a synchronizer or on data that a synchronized handshake holds, so its wire is bounded to one core period.
+# The bound also keeps the skew between request and the ring reset under one core period, which the request synchronizer's two extra stages cover.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # No hold relation exists between the asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

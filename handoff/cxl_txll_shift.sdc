@@ -45,9 +45,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has one typical view for every corner, so it gets 10% in place of 5%.
+# The SRAM has one typical view for every corner, so it gets 10% in place of 5%,
+# on its delays and on its own setup and hold checks. A check derate scales
+# setup time by the late factor and hold time by the early one, so both are 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -61,10 +65,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists corner] || $corner ni {ss tt ff}} {
   error "set corner to ss, tt or ff before reading this file"
 }
-set core_late   [dict get {ss 323.13 tt 242.94 ff 197.57} $corner]
-set core_early  [dict get {ss 281.17 tt 211.52 ff 172.36} $corner]
-set ring_late   [dict get {ss 95.44 tt 69.91 ff 55.37} $corner]
-set ring_early  [dict get {ss 82.13 tt 60.07 ff 47.68} $corner]
+set core_late   [dict get {ss 321.77 tt 242.61 ff 197.61} $corner]
+set core_early  [dict get {ss 278.78 tt 210.22 ff 172.44} $corner]
+set ring_late   [dict get {ss 95.93 tt 70.32 ff 55.74} $corner]
+set ring_early  [dict get {ss 82.49 tt 60.31 ff 47.96} $corner]
 set core_half    [expr {0.5 * $core_period}]
 set ring_half    [expr {0.5 * $ring_period}]
 
