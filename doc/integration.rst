@@ -16,11 +16,10 @@ fakeram_256x128 macros along its north edge, about 45,000 standard cells and two
 clocks, core_clk (941 ps) and ring_clk (5 ns). The ports and registers are
 specified in the document cxl_txll interface and the structure in cxl_txll plan.
 
-The figures below come from run REL-1, the release run of release 1.0
-(runs/REL-1.rst: commit 56c40db, with the RTL of commit de6863e and the flow of
-commit e8741a5), whose views handoff/ holds, measured either by the sign-off
-command on its final database or by an OpenSTA session on the same database and
-parasitics. Each table names its run. The figures of sections 2 to 12 are printed
+The figures below come from run RP-2 (runs/RP-2.rst: the layout of commit
+0da5507, signed off at commit b5720ef), whose views handoff/ holds, measured
+either by the sign-off command on its final database or by an OpenSTA session on
+the same database and parasitics. Each table names its run. The figures of sections 2 to 12 are printed
 by ``make datasheet`` from a build and the sign-off report of that build.
 
 2. Outline
@@ -32,14 +31,14 @@ following table gives its outline.
 ===========================  ==========================================  ======
 Item                         Value                                       Run
 ===========================  ==========================================  ======
-die                          238.464 x 149.040 um (35,540.7 um2)         REL-1
-core                         234.144 x 142.830 um, (2.160, 4.050) to     REL-1
+die                          238.464 x 149.040 um (35,540.7 um2)         RP-2
+core                         234.144 x 142.830 um, (2.160, 4.050) to     RP-2
                              (236.304, 146.880)
-margin, core to die edge     2.160 um west, east and north, 4.050 south  REL-1
-site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     REL-1
-macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  REL-1
+margin, core to die edge     2.160 um west, east and north, 4.050 south  RP-2
+site                         asap7sc7p5t, 0.054 x 0.270 um, 529 rows     RP-2
+macros                       8 x fakeram_256x128, 16.72 x 84.0 um, from  RP-2
                              y = 62.88 um to the north core edge
-utilization                  55.6% placed, 51.96% at the floorplan       REL-1
+utilization                  55.6% placed, 51.89% at the floorplan       RP-2
 ===========================  ==========================================  ======
 
 The macros sit flush with the north core edge, and the outer ones flush with the
@@ -60,8 +59,8 @@ no pin. The following table gives the two groups.
 ======  =====  ===========================  =======================  ======
 Edge    Pins   Span (x, um)                 Pitch (um)               Run
 ======  =====  ===========================  =======================  ======
-south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   REL-1
-north   119    110.748 to 127.740           0.144                    REL-1
+south   1,084  2.268 to 236.220             0.192 to 0.240 (0.216)   RP-2
+north   119    110.748 to 127.740           0.144                    RP-2
 ======  =====  ===========================  =======================  ======
 
 The south pins are spread over the core width at a mean pitch of 0.216 um (four or
@@ -103,7 +102,7 @@ east            ring_out_valid, ring_out_data[0] to [47]
 =========
 
 Signals in the block use M2 to M7, and M8 and M9 carry power only. Routed wire
-lies on M2 to M7 (436 mm, most of it on M2 to M4), none on M1, M8 or M9. The
+lies on M2 to M7 (434 mm, most of it on M2 to M4), none on M1, M8 or M9. The
 following table gives the track pitch of each layer in the preferred direction.
 
 =====  ==========  ==========  ===========================================
@@ -143,8 +142,8 @@ supply pins. The following table gives them.
 =====  ======  =====  ==========  ==========  ===========================  ======
 Rail   Layer   Count  Width (um)  Pitch (um)  Position (um)                Run
 =====  ======  =====  ==========  ==========  ===========================  ======
-VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             REL-1
-VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             REL-1
+VSS    M9      11     1.6         21.6        x = 3.36 + 21.6n             RP-2
+VDD    M9      11     1.6         21.6        x = 5.76 + 21.6n             RP-2
 =====  ======  =====  ==========  ==========  ===========================  ======
 
 The straps are vertical and run from y = 4.041 to 146.889 um. The grid below them
@@ -163,10 +162,10 @@ following table gives it and what remains for the port and chip grid.
 Rail   Block drop           Worst cell                     Left for the levels  Run
                                                            above
 =====  ===================  =============================  ===================  ======
-VSS    1.01%, 7.06 mV       clkbuf_leaf_152_core_clk_regs  1.99%, 13.9 mV       REL-1
-       (estimate)           at (158.17, 81.81) um
-VDD    1.23%, 8.61 mV       read_data[319]$_DFF_P_         1.77%, 12.4 mV       REL-1
-       (estimate)           at (149.93, 79.38) um
+VSS    1.15%, 8.04 mV       clkbuf_leaf_124_core_clk_regs  1.85%, 13.0 mV       RP-2
+       (estimate)           at (157.14, 79.11) um
+VDD    1.09%, 7.64 mV       clkbuf_1_1_0_core_clk_regs     1.91%, 13.3 mV       RP-2
+       (estimate)           at (149.58, 68.04) um
 =====  ===================  =============================  ===================  ======
 
 The figures hold only if the port grid feeds every one of the 22 straps. Both
@@ -188,7 +187,7 @@ one for the read register. The SRAM gates hang on the register tree (plan sectio
 5.1). The
 ring_clk tree clocks 100 flops and the lockup latch. The constraints assume that a
 BUFx4_ASAP7_75t_L drives every input, the clocks included. The worst clock-pin
-slew is 19.6 ps at TT (limit 60 ps, run REL-1).
+slew is 23.0 ps at TT (limit 60 ps, run RP-2).
 
 6.2 Insertion delay
 -------------------
@@ -203,16 +202,16 @@ columns give the extremes with the block's 5% OCV derate.
 =========  ======  =========  =====================  =========  =========  ======
 Clock      Corner  Mean (ps)  Min to max (ps)        Early min  Late max   Run
 =========  ======  =========  =====================  =========  =========  ======
-core_clk   SS      303.1      281.6 to 319.6         262.6      342.2      REL-1
-core_clk   TT      227.6      208.9 to 244.3         195.0      261.5      REL-1
-core_clk   FF      185.2      168.0 to 202.2         156.7      216.5      REL-1
-ring_clk   SS      88.8       87.4 to 91.8           80.9       98.4       REL-1
-ring_clk   TT      65.0       63.5 to 66.5           58.8       71.6       REL-1
-ring_clk   FF      51.5       50.0 to 53.2           46.4       57.2       REL-1
+core_clk   SS      298.7      271.8 to 323.9         250.6      346.5      RP-2
+core_clk   TT      224.3      202.6 to 249.4         187.2      266.9      RP-2
+core_clk   FF      182.6      163.6 to 207.1         151.3      221.6      RP-2
+ring_clk   SS      89.2       87.8 to 92.3           81.2       99.0       RP-2
+ring_clk   TT      65.3       63.8 to 67.3           59.1       72.5       RP-2
+ring_clk   FF      51.9       50.3 to 53.9           46.6       58.1       RP-2
 =========  ======  =========  =====================  =========  =========  ======
 
-core_clk reaches 9,083 register clock pins and ring_clk 101. The eight SRAM clock
-pins lie at 275.7 to 337.1 ps at SS, 207.5 to 263.2 ps at TT and 168.8 to 220.6 ps
+core_clk reaches 9,085 register clock pins and ring_clk 101. The eight SRAM clock
+pins lie at 271.7 to 296.1 ps at SS, 205.7 to 228.6 ps at TT and 168.6 to 190.8 ps
 at FF (estimates, section 11). Mode shift uses the same trees, and the sign-off
 clocks check gives the same means in both modes.
 
@@ -222,17 +221,17 @@ clocks check gives the same means in both modes.
 Port budgets count from the mean clock arrival at the block's registers, the mean
 of section 6.2. In the handed-off constraints, one set for each corner, this is
 a reference pin at the register nearest that mean, as the following table gives
-for run REL-1.
+for run RP-2.
 
 =========  ======  ===================================================  ======
 Clock      Corner  Reference pin                                        Run
 =========  ======  ===================================================  ======
-core_clk   SS      u_out.rd_flit[72]$_DFF_P_/CLK                        REL-1
-core_clk   TT      u_pack.pk_beat[40]$_DFF_P_/CLK                       REL-1
-core_clk   FF      u_ctx.gen_link[2].slots_q[791]$_DFF_P_/CLK           REL-1
-ring_clk   SS      u_ring.held_data[6]$_DFFE_PP_/CLK                    REL-1
-ring_clk   TT      ring_out_data[38]$_SDFF_PN0_/CLK                     REL-1
-ring_clk   FF      u_ring.held_address[2]$_DFFE_PP_/CLK                 REL-1
+core_clk   SS      u_ctx.gen_link[0].slots_q[13]$_DFF_P_/CLK            RP-2
+core_clk   TT      u_ctx.gen_link[3].slots_q[263]$_DFF_P_/CLK           RP-2
+core_clk   FF      u_pack.cx_slots[242]$_DFF_P_/CLK                     RP-2
+ring_clk   SS      u_ring.holding$_SDFF_PN0_/CLK                        RP-2
+ring_clk   TT      ring_out_data[0]$_SDFF_PN0_/CLK                      RP-2
+ring_clk   FF      ring_out_data[32]$_SDFF_PN0_/CLK                     RP-2
 =========  ======  ===================================================  ======
 
 Every data port is registered at the block boundary. The following table gives the time left outside
@@ -264,9 +263,9 @@ clock arrival from the mean, from the sign-off clocks check.
 =======  ======================  =====================  ======
 Corner   core_clk (1,100 regs)   ring_clk (93 regs)     Run
 =======  ======================  =====================  ======
-SS       15.8 ps (max 47.05)     1.4 ps (max 250)       REL-1
-TT       16.0 ps (max 47.05)     1.5 ps (max 250)       REL-1
-FF       16.2 ps (max 47.05)     1.7 ps (max 250)       REL-1
+SS       22.6 ps (max 47.05)     1.8 ps (max 250)       RP-2
+TT       22.7 ps (max 47.05)     1.9 ps (max 250)       RP-2
+FF       22.1 ps (max 47.05)     2.1 ps (max 250)       RP-2
 =======  ======================  =====================  ======
 
 The following table gives the worst slack of the paths from and to each
@@ -277,18 +276,18 @@ parasitics, not from the sign-off command.
 ================  ==========  ==========  ======
 Ports             Setup, SS   Hold, FF    Run
 ================  ==========  ==========  ======
-slot inputs       +62.8 ps    +6.9 ps     REL-1
-slot outputs      +265.8 ps   +77.4 ps    REL-1
-flit_ready        +186.0 ps   +11.5 ps    REL-1
-flit outputs      +293.1 ps   +46.4 ps    REL-1
-rx_event          +82.7 ps    +11.6 ps    REL-1
-ring inputs       +1,968 ps   +11.0 ps    REL-1
-ring outputs      +2,326 ps   +46.8 ps    REL-1
+slot inputs       +4.0 ps     +4.2 ps     RP-2
+slot outputs      +138.8 ps   +69.1 ps    RP-2
+flit_ready        +157.0 ps   +24.4 ps    RP-2
+flit outputs      +304.8 ps   +42.9 ps    RP-2
+rx_event          +45.9 ps    +16.4 ps    RP-2
+ring inputs       +1,865 ps   +9.6 ps     RP-2
+ring outputs      +2,324 ps   +47.8 ps    RP-2
 ================  ==========  ==========  ======
 
 The slot inputs have the least setup margin, so their outside budget of 424 ps
-can grow by no more than 62.8 ps. The whole block meets setup with +15.6 ps at SS
-and hold with +4.6 ps at FF in the sign-off run.
+can grow by no more than 4.0 ps. The whole block meets setup with +4.0 ps at SS
+and hold with +2.6 ps at FF in the sign-off run.
 
 8. Resets
 =========
@@ -303,10 +302,11 @@ section 5.2). The following table gives what each reset alone does at the ports
 ============  ==============================================  ==========================================
 Reset         During the reset                                After release
 ============  ==============================================  ==========================================
-core_rst_n    slot_ready and flit_valid low, rx_event         core logic out of reset at the second
-              ignored, ring requests answered with an error,  core_clk edge after the rise, rx_event
-              the ring keeps forwarding beats                 taken and slot_ready possible from the
-                                                              third
+core_rst_n    from the second core_clk edge after the fall,   core logic out of reset at the second
+              slot_ready low and rx_event ignored, and from   core_clk edge after the rise, rx_event
+              the third flit_valid low; ring requests         taken and slot_ready possible from the
+              answered with an error, the ring keeps          third
+              forwarding beats
 ring_rst_n    from the third ring_clk edge after the fall to  beats taken from the third ring_clk edge
               the second after the rise, no beat taken,       after the rise
               ring_out_valid low, a request held on the
@@ -328,25 +328,25 @@ gives the chains.
 =====  =======  ======================  ==================  ========  ======
 Chain  Flops    Clock                   Lockup latch        Inverts   Run
 =====  =======  ======================  ==================  ========  ======
-0      1,148    core_clk                none                no        REL-1
-1      1,148    core_clk                none                no        REL-1
-2      1,148    core_clk                none                no        REL-1
-3      1,148    core_clk                none                no        REL-1
-4      1,148    100 ring_clk, then      scan_lockup_4       no        REL-1
+0      1,149    core_clk                none                yes       RP-2
+1      1,148    core_clk                none                no        RP-2
+2      1,148    core_clk                none                no        RP-2
+3      1,148    core_clk                none                no        RP-2
+4      1,148    100 ring_clk, then      scan_lockup_4       no        RP-2
                 1,048 core_clk          (DLLx1, ring_clk)
-5      1,148    core_clk                none                no        REL-1
-6      1,148    core_clk                none                no        REL-1
-7      1,147    core_clk                none                yes       REL-1
+5      1,148    core_clk                none                no        RP-2
+6      1,148    core_clk                none                no        RP-2
+7      1,148    core_clk                none                no        RP-2
 =====  =======  ======================  ==================  ========  ======
 
-The 9,183 flops are stitched by placement, so the order within a chain changes
+The 9,185 flops are stitched by placement, so the order within a chain changes
 with each layout and is given by the netlist. The lockup latch is open while
 ring_clk is low and passes chain 4 from its ring_clk flops to its core_clk flops.
 scan_en is also the test enable of the clock gates and must stay high for the
-whole shift. It enters on the north edge and reaches its 9,187 enable pins through
+whole shift. It enters on the north edge and reaches its 9,198 enable pins through
 a buffer tree of six levels that follows the chains (Plan, section 5.3), so that
 its slew stays far below the library's limit at 100 MHz. Scan shift was
-simulated through all eight chains on the REL-1 netlist.
+simulated through all eight chains on the RP-2 netlist.
 
 10. flit_ready
 ==============
@@ -386,14 +386,14 @@ power is left out. The following table gives it by group.
 =======================  ==========  ======
 Group                    Power (mW)  Run
 =======================  ==========  ======
-SRAM macros (estimate)   47.9        REL-1
-sequential               11.1        REL-1
-combinational            11.2        REL-1
-clock tree               7.8         REL-1
-total (estimate)         78.1        REL-1
+SRAM macros (estimate)   36.3        RP-2
+sequential               10.4        RP-2
+combinational            11.1        RP-2
+clock tree               7.2         RP-2
+total (estimate)         65.1        RP-2
 =======================  ==========  ======
 
-Leakage is 1.1 mW of the total. Sixteen copies draw about 1.25 W on this
+Leakage is 1.1 mW of the total. Sixteen copies draw about 1.04 W on this
 workload.
 
 13. Views

@@ -52,11 +52,19 @@ REL-2  1b92627    placement     -18.5        -87.9        \-         \-        \
 REL-2  1b92627    grt           -16.6        -57.7        +4.8       0         \-     7,155
 REL-2  1b92627    route         -22.1        -166.4       -6.5       0         0      7,155
 REL-2  8c708d3    ECO round 2   -14.9        -54.5        +2.5       0         0      7,171
+RP-1   c5fc8f6    placement     -51.4        -624.8       \-         \-        \-     6,163
+RP-1   c5fc8f6    grt           -46.6        -443.5       +4.3       0         \-     7,243
+RP-2   533b1b1    placement     -15.9        -63.0        \-         \-        \-     6,151
+RP-2   533b1b1    grt           -9.8         -37.6        +4.3       0         \-     7,164
+RP-2   533b1b1    route         -3.6         -6.7         -4.2       0         0      7,164
+RP-2   0da5507    ECO round 1   +10.0        0            +2.6       0         0      7,173
+RP-2   b5720ef    sign-off      +4.0         0            +2.6       \-        0      7,173
 =====  =========  ============  ===========  ===========  =========  ========  =====  ===========
 
-PL-4 is the placement with the floorplan of commit fed967c (51.88% at the
-floorplan), which has no record of its own (FP-1, section 1, gives why the
-floorplan changed). The layout pictures are pictures/FP-1_layout.png and
+RP-1, the first layout of the repairs, was stopped at global route and has no
+record of its own (RP-2.rst, section 2). PL-4 is the placement with the floorplan
+of commit fed967c (51.88% at the floorplan), which has no record of its own
+(FP-1, section 1, gives why the floorplan changed). The layout pictures are pictures/FP-1_layout.png and
 pictures/FP-2_layout.png. FP-2 ran in build/backend (RESULTS=build/backend).
 
 The sign-off row is the whole sign-off run on the FP-2 database, which ended
@@ -99,3 +107,10 @@ REL-2 is the first build of release 1.1, from an empty build folder in a clean
 clone of commit 1b92627, moved on to commit 8c708d3 for the ECO stage. It stopped
 in ECO round 3 on RSZ-0074, with no sign-off run, and REL-2.rst records it as far
 as it ran, with the repeatability and hold analyses of the release.
+
+RP-2 is the layout of the five repairs of the design review's section 5 on top of
+release 1.1's clock gates, from an empty build folder in a clean clone of commit
+533b1b1, moved on to commit 0da5507 before the ECO stage. A whole sign-off run
+with --record ended SIGNOFF PASS (29 passed) and wrote signoff.csv, and ``make
+signoff`` followed on commit b5720ef. RP-2.rst records it, with the layout
+picture pictures/RP-2_layout.png.
