@@ -112,5 +112,6 @@ RP-2 is the layout of the five repairs of the design review's section 5 on top o
 release 1.1's clock gates, from an empty build folder in a clean clone of commit
 533b1b1, moved on to commit 0da5507 before the ECO stage. A whole sign-off run
 with --record ended SIGNOFF PASS (29 passed) and wrote signoff.csv, and ``make
-signoff`` followed on commit b5720ef. RP-2.rst records it, with the layout
+signoff`` followed on commit b5720ef, then ``signoff run --release`` on the same
+build; both ended SIGNOFF PASS (30 passed). RP-2.rst records it, with the layout
 picture pictures/RP-2_layout.png.

@@ -188,15 +188,20 @@ own checks::
     check_model: ss: every interface within 3 ps or 2%
     check_model: ff: every interface within 3 ps or 2%
 
-Its figures equal those of the recording run. The replay path from the macros
-through the bank mux kept its slack within 12 ps of REL-1's (+486.2 ps at SS and
-+556.0 ps at FF).
+Its figures equal those of the recording run. The release run followed on the
+same build, with the clone moved on to commit 194f123, which adds only this
+record, the README and the integration datasheet::
+
+    taskset -c 0-7 signoff run signoff/cxl_txll.toml -D results=build/cxl_txll --release --out <folder>
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cxl_txll: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The replay path from the macros through the bank mux kept its slack within 12 ps
+of REL-1's (+486.2 ps at SS and +556.0 ps at FF).
 
 6. Not run or open
 ==================
 
-- No ``signoff run --release`` was made on this build, so release 1.1 is not
-  released.
 - The stages from detailed routing on were not run twice, and RP-2's views were
   seen to rebuild on this host only.
 - DRC ran on the 72 of the die's 360 windows that the sign-off command drew.

@@ -89,8 +89,11 @@ setup slack (+474.3 ps at SS and +553.5 ps at FF, against REL-1's +486.2 and
 +556.0 ps) and the timing models against the block at SS and FF, within 3 ps or
 2%.
 
-Release 1.1 itself was not released: no `signoff run --release` was made on this
-build. The views in handoff/ were seen to rebuild on this host only.
+The release run on the same build, `signoff run signoff/cxl_txll.toml --release`
+in the clone at commit 194f123 (which adds only records and documents to b5720ef),
+ended `SIGNOFF PASS cxl_txll: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with the same figures. The views in handoff/ were seen to rebuild on this
+host only.
 
 To rebuild RP-2 from a clean clone, placed so that the locked limits resolve:
 
