@@ -42,7 +42,7 @@ txll_ring         ring node on ring_clk and the crossing to core_clk
 txll_csr          core-domain registers
 txll_sram         wrapper of fakeram_256x128
 txll_clock_gate   wrapper of the ICG cell
-txll_sync         two-flop synchronizer
+txll_sync         flop synchronizer, two stages unless set
 ================  =================================================================
 
 3. Pipeline
@@ -150,9 +150,12 @@ input needs about 50 ps of hold. The tree builder would hang them on a leaf and
 clock the macros a gate and a buffer late.
 
 The only paths between the clocks are the ring crossing and the two reset-state
-synchronizers. The request and acknowledge signals pass through two-flop
-synchronizers, and the address and data are held stable while the request is up.
-Their delay is bounded by the constraints to one period of the capturing clock.
+synchronizers. The request passes through a four-flop synchronizer, two stages more
+than the core side's view of the ring reset, so that the core side sees a ring reset
+no later than a request raised at the same ring_clk edge. The acknowledge passes
+through a two-flop synchronizer, and the address and data are held stable while the
+request is up. Their delay is bounded by the constraints to one period of the
+capturing clock.
 
 5.2 Resets
 ----------
